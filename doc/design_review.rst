@@ -1,0 +1,137 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who read only the requirements and the plan. Each finding below is a
+case that failed on the plan as first written, the fix that the plan or the
+specification took, and the test or run that covers it. A second reading of
+the plan added R10 to R13. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Block 0 had two definitions. With samples -64 to 191 and a rotation
+       of ``j^(kb)``, every training product kept a 64-sample circular
+       shift, and about half of the decisions were wrong.
+     - Block ``k`` is samples ``192k`` to ``192k + 255`` from the sync
+       sample. The rotation ``j^((kb) mod 4)`` is derived in the
+       specification (Preamble estimate).
+     - Model check: a multipath channel trained over 1, 2, 4, 8 and 16
+       blocks gives error-free decisions, and fails without the rotation
+       (``tests/test_model.py``). Bench runs ``train1``, ``train2``,
+       ``workload`` (4 blocks), ``train8`` and ``train16`` against the
+       model.
+   * - R2
+     - high
+     - A frozen ``soft_valid`` stayed high through a stall, so one value was
+       presented up to 201 times.
+     - ``soft_valid`` is an unfrozen register that loads the output stage's
+       valid AND ``run``, so it falls in the first frozen cycle.
+     - Bench assertion in every run: each value once, 192 per block, and no
+       ``soft_valid`` in a frozen cycle; bit-exact comparison under random
+       back-pressure (``workload``).
+   * - R3
+     - high
+     - A core reset while ready was low reset nothing behind a closed
+       clock gate.
+     - ``ready_q`` is set to 1 while ``rst_core_s1`` is asserted, so every
+       gated register sees edges during the reset.
+     - Four-state simulation of reset with ``soft_ready`` low throughout
+       (``make reset-sim``). Bench run ``core_reset`` asserts the core
+       reset inside a ready-low run in mid-traffic.
+   * - R4
+     - high
+     - With one training block, LMS started on decisions made with
+       weights that nothing had written, so results depended on the
+       power-up contents.
+     - Weights are written from block ``M - 1`` on, soft values sent from
+       block ``M + 2``, LMS started at block ``M + 3``.
+     - Bench run ``train1`` starts a packet right after reset. Gate-level
+       runs from random starts are sign-off's gate simulation, which runs
+       with the first routed layout.
+   * - R5
+     - high
+     - Three north and three south macros did not fit in the 110 to 170 um
+       column of a 70 um core.
+     - The spectrum stores and the reference macro moved to the south edge
+       at 50 to 110 um. No 42 um macro shares an x range with a north
+       macro.
+     - The floorplan check in CI (``scripts/check_floorplan.py``): no
+       overlap, the x-range rule, utilization per region; the layout
+       picture.
+   * - R6
+     - high
+     - Three 200-cycle stalls one cycle apart overflow a two-block buffer.
+     - The ready rule is a sliding window: at least 700 high cycles in
+       every 1,000, lows of at most 200. A pattern outside it sets the
+       sticky ``overflow`` bit.
+     - Bench run ``window``: the worst legal pattern is bit-exact with no
+       overflow, and three stalls one cycle apart set ``overflow``.
+   * - R7
+     - medium
+     - 1-bit entries in the tracking FFT's first stage could not hold a
+       difference of two decisions.
+     - 2-bit entries in 256 flops.
+     - Unit test of the tracking FFT against the model, and bench run
+       ``decisions``.
+   * - R8
+     - medium
+     - An 80 ps skew budget let port registers sit 50 ps from the mean
+       clock arrival, beyond sign-off's 30 ps.
+     - The port registers of all three edges form one balanced group of
+       the clock tree.
+     - The clock-tree script's skew figures and sign-off's clocks check,
+       with the first clock tree (not run yet).
+   * - R9
+     - medium
+     - Open clock gates in scan shift fed shifted data to the two-port
+       macros' enables and addresses.
+     - Every macro wrapper holds its enables low while ``scan_en`` is high.
+     - An assertion in each macro wrapper. The chain flush on the routed
+       netlist with the project's macro models runs with the scan chains
+       (not run yet).
+   * - R10
+     - high
+     - With paths of 0.5 at delay 0 and 1.0 at delay 20, the inverse
+       filter looks 20 chips ahead, so the last 20 of a block's 192 soft
+       values came from wrapped samples and were unrelated to their chips.
+     - The soft window is positions ``64 - p`` to ``255 - p``, with the
+       main path delay ``p`` set per packet in ``CTRL.main_delay``. The
+       tracking FFT takes ``64 - p`` kept decisions and ``192 + p`` new
+       ones.
+     - Model check of that channel, error-free with ``p = 20`` and with
+       errors at ``p = 0``; bench run ``maindelay``.
+   * - R11
+     - high
+     - A ring write to the reference memory during a stall met a frozen
+       enable and was acknowledged without being stored.
+     - The core makes a reference access only in an unfrozen cycle in
+       which the estimator does not read the memory, and acknowledges it
+       only then. ``REF_CTRL.busy`` holds the ring master off meanwhile.
+     - Bench run ``ring``: a reference write and read while ``soft_ready``
+       is low for 200 cycles and during a training block, read back.
+   * - R12
+     - medium
+     - In scan capture the ring and core registers share ``clk`` through
+       the clock multiplexer, but neither mode timed hold between them.
+     - The ``shift`` constraints set ``test_mode`` and leave ``scan_en``
+       free, so capture paths between the domains are timed at 10 ns.
+     - Sign-off's timing in ``shift`` at the fast corner (with the first
+       routed layout); ``signoff run --early`` holds the constraints in CI.
+   * - R13
+     - medium
+     - A front end that pulses ``smp_sync`` in every preamble period
+       restarts training each time, so training never completes.
+     - The interface requires exactly one ``smp_sync`` per packet and at
+       least ``192 (M + 2) + 64`` preamble samples after it.
+     - Bench run ``sync``: a second sync in mid-packet and mid-block
+       restarts the packet as specified.

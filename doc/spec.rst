@@ -1,0 +1,658 @@
+=====================================
+Frequency-domain equalizer: specification
+=====================================
+
+The frequency-domain equalizer (``fde``) is one flat block of the UWB
+receiver. It takes 8-bit I/Q samples from the front end, cuts them into
+overlapping 256-sample blocks, transforms each block, weights every bin by
+its MMSE weight, transforms back and slices 192 soft values per block for
+the demodulator. A third transform turns the slicer's decisions back into
+the frequency domain so that the channel estimate and the weights track the
+channel after the preamble.
+
+This document fixes every format, rounding point, latency and rule that the
+bit-exact model (``model/fde_model.py``), the RTL and the testbench share.
+The ports and the ring registers are listed in the interface description
+(:doc:`interface`). The floorplan and clock structure are at the end.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.888 ns (1.126 GHz)
+     - core: every unit of the data path
+   * - ``ring_clk``
+     - 10 ns
+     - register ring node, asynchronous to ``clk``
+
+The period of ``clk`` is 0.1% shorter than that of the required 1.125 GHz
+so that periods are whole picoseconds. Two modes are timed: ``func`` with
+both clocks, and ``shift`` with ``test_mode`` at 1, where a clock multiplexer
+gives the ring domain ``clk`` and the clock runs at 10 ns. In ``shift``
+``scan_en`` is left free, so both the shift paths and the capture paths
+between the ring and core registers are timed.
+
+``rst_n`` is synchronous to ``clk`` and ``ring_rst_n`` to ``ring_clk``, both
+active low. Each is sampled by a register at its west pin. The core reset
+then passes two more register stages (``rst_core_s1``, ``rst_core_s2``)
+before it reaches the units, and the ring reset one more stage. Every
+register of the design has a synchronous reset or none, since the scan
+flops have no asynchronous reset.
+
+Number formats
+==============
+
+All data are two's complement. ``rhu(x, s)`` is rounding half up by a right
+shift of ``s`` bits, ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``, and
+``x * 2^-s`` for ``s <= 0``. ``satN(x)`` clamps ``x`` to
+``[-2^(N-1), 2^(N-1) - 1]``. Complex values are pairs of equal width, and
+each component is rounded and saturated on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (each of I and Q)
+     - Scale
+   * - sample ``s``
+     - 8
+     - port value
+   * - FFT data
+     - 12
+     - forward input ``x = 4 s``
+   * - twiddle factor
+     - 10
+     - 512 = 1.0, clamped to ``[-512, 511]``
+   * - reference spectrum ``R``
+     - 16
+     - programmed, see `Preamble estimate`_
+   * - estimate ``H``
+     - 16
+     - 4096 = unit channel gain
+   * - weight ``W``
+     - 16
+     - 4096 = 1.0
+   * - soft value
+     - 8 (real)
+     - ``sat8(rhu(z_I, 2))``
+   * - decision
+     - 1
+     - ``+1`` when ``z_I >= 0``, else ``-1``
+
+Packets and blocks
+==================
+
+A packet starts with the sample that carries ``smp_sync`` (with
+``smp_valid``). That sample is sample 0 of the packet. The front end gives
+exactly one ``smp_sync`` per packet, and a second one starts a new packet
+at once. A packet has at least 640 samples, which its training needs
+anyway. Samples that arrive after reset and before the first ``smp_sync``
+are discarded.
+
+Block ``k`` of a packet holds samples ``192k`` to ``192k + 255``. Its
+soft values are the equalized chips of positions ``64 - p`` to
+``255 - p`` of the block, where ``p`` is the main path delay
+(``CTRL.main_delay``, 0 to 63). These are chips ``192k + 64 - p`` to
+``192k + 255 - p`` of the packet. With the main path first (``p = 0``),
+the inverse filter of the channel looks back only, and the first 64 outputs
+of each block are the ones that the circular transform spoils. When a later
+path is the strongest, the inverse filter also looks ahead by up to ``p``
+chips, so the window is moved ``p`` positions earlier to keep the spoiled
+outputs at both ends out of it.
+
+Training runs over ``M = 2^CTRL.train_log2`` blocks (1, 2, 4, 8 or 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block ``k`` of the packet
+     - Estimator
+     - Weight write
+     - Soft values sent
+   * - ``0``
+     - ``H = Q`` (first preamble product)
+     - when ``M = 1``
+     - no
+   * - ``1`` to ``M - 1``
+     - ``H = sat16(H + Q)``
+     - only at ``k = M - 1``
+     - no
+   * - ``M`` to ``M + 2``
+     - ``H`` unchanged
+     - yes
+     - from ``k = M + 2``
+   * - ``M + 3`` on
+     - LMS update
+     - yes
+     - yes
+
+Block ``M + 2`` is the first to be weighted with weights from the trained
+estimate, and ``M + 3`` the first whose 256 decisions all came from such
+weights, so it starts the LMS updates. The front end must give at least
+``192(M + 2) + 64`` preamble samples from the sync sample to the first
+payload sample. The packet's configuration (``train_log2``, ``mu_shift``,
+``main_delay``, ``n0``) is taken from the core's copy of the ring registers
+when the sync sample is written, and every block carries a packet bit that
+selects the configuration of its own packet. Blocks of an earlier packet
+that are still in the pipeline therefore finish with their own settings.
+
+Every block that starts also gets a running block number ``g`` (not reset by
+a sync). Its spectrum goes to store slot ``g mod 4``, and its weights go to
+bank ``(g + 1) mod 2``, while it reads bank ``g mod 2``. Weights from block
+``k`` are so applied to block ``k + 3`` of the same packet.
+
+Input buffer
+============
+
+Every sample with ``smp_valid`` is registered at the pins. Within a packet
+it gets the next sequence number ``n`` (a running count that is not reset by
+a sync), and it is stored at buffer address ``n mod 512`` in the two-port
+128x64 memory, four samples a word (sample ``n`` in bits
+``16 (n mod 4)`` upwards, I in the low byte). The write side is never frozen.
+Samples are packed in a word register, and a word is written when its
+fourth sample arrives. A read of the word that is still being packed is
+served from that register, so that the memory never sees a read and a write
+of one word in one cycle.
+
+A sample is written only if its word does not overwrite the word holding
+the oldest sample still needed, ``O``: sample ``n`` is accepted when
+``n < 4 floor(O / 4) + 512``. Otherwise it is dropped, its sequence number is
+not used, and the sticky status bit ``overflow`` is set. ``O`` is the first
+sample of the next block to start. While a block is read, ``O`` is the
+sample that it reads next, or the first sample of the following block,
+whichever is earlier. At a sync, the blocks of the old packet whose last
+sample is already in the buffer still start, in order, before block 0 of
+the new packet. The old packet's later blocks are dropped. Which blocks
+produce output therefore depends only on the samples and syncs, never on
+back-pressure.
+
+Block start rule
+----------------
+
+A block may start in an unfrozen cycle when all of these hold:
+
+1. its last sample (sample ``192k + 255`` of the packet) is in the buffer,
+2. at least 256 unfrozen cycles have passed since the previous block start,
+3. the count since the previous start is not 607, 608 or 609.
+
+The third condition keeps a weight read of the new block off the word that
+the previous block writes in that cycle (`Weight banks`_). The block's
+samples then leave the buffer one per unfrozen cycle, sample ``i`` entering
+the forward FFT 6 cycles after the start, so ``t0 = c0 + 6``. Blocks follow
+each other every 256 unfrozen cycles while the next one is waiting, which
+gives the throughput of one block per 256 cycles against one per 432.7
+cycles at line rate (192 samples at 499.2 MS/s and 1.126 GHz).
+
+Transforms
+==========
+
+All three transforms are 256-point radix-2\ :sup:`2` single-path delay
+feedback pipelines. They are defined here on an array ``v[p]`` indexed by
+stream position ``p``, the order in which values enter or leave the
+pipeline. ``S = 8`` butterfly stages are numbered ``s = 1 .. 8`` with span
+``D_s = 2^(8 - s)``. A butterfly stage takes the pair ``a = v[p]``,
+``b = v[p + D]`` for every ``p`` whose bit ``D`` is 0.
+
+* Odd stages (BF I) write ``sat12(a + b)`` and ``sat12(a - b)``.
+* Even stages (BF II) write ``sat12(rhu(a + b, 1))`` and
+  ``sat12(rhu(a - b, 1))``.
+* Twiddle factors are ``W(e, M) = exp(-2 pi j e / M)`` at the levels
+  ``M = 256, 64, 16``. At position ``p`` with ``q = p mod M``,
+  ``k1 = bit (log2 M - 1) of q``, ``k2 = bit (log2 M - 2) of q`` and
+  ``n3 = q mod (M/4)``, the exponent is ``e = n3 (k1 + 2 k2)``.
+* A twiddle multiplication by ``c = (c_I, c_Q)`` gives
+  ``sat12(rhu(x_I c_I - x_Q c_Q, 9))`` and ``sat12(rhu(x_I c_Q + x_Q c_I, 9))``.
+  A value with ``e = 0`` passes unchanged. The forward table holds
+  ``c_I = clamp(floor(512 cos(2 pi e'/256) + 0.5))`` and
+  ``c_Q = clamp(floor(-512 sin(2 pi e'/256) + 0.5))`` for
+  ``e' = e * 256 / M``, clamped to ``[-512, 511]``. The inverse table uses
+  ``+512 sin`` for ``c_Q``, quantized the same way.
+
+The total gain is ``2^8`` of the stages with a sum less ``2^4`` of the BF II
+halvings, so a block of white samples keeps its RMS value.
+
+Forward FFT (decimation in frequency)
+-------------------------------------
+
+Input ``v[p] = (4 s_I, 4 s_Q)`` for sample ``p`` of the block in natural
+order. Stages ``s = 1 .. 8`` run in order. In an even stage, ``b`` is first
+multiplied by ``-j`` (``(b_I, b_Q)`` becomes ``(b_Q, -b_I)``) when bit
+``2D`` of ``p`` is 1. After stages 2, 4 and 6, every value is multiplied by
+``W(e, M)`` with ``M = 256, 64, 16``. Output position ``p`` holds bin
+``bitrev8(p)``: ``Y[p] ~ DFT(x)[bitrev8(p)] / 16``.
+
+Inverse FFT (decimation in time)
+--------------------------------
+
+Input in position order (bins in bit-reversed order, as the forward FFT
+gives them). Stages run from ``s = 8`` down to ``s = 1``. Before the
+butterflies of stage ``s = 6, 4, 2`` every value is multiplied by the
+conjugated twiddle ``conj W(e, M)`` with ``M = 16, 64, 256`` (the inverse
+table). In an even stage the difference ``a - b`` is multiplied by ``+j``
+(``(d_I, d_Q)`` becomes ``(-d_Q, d_I)``) when bit ``2D`` of ``p`` is 1,
+after rounding and saturation. The output is in natural order:
+``z[n] ~ IDFT_unnormalized(Z)[n] / 16``.
+
+The pipeline therefore holds, in order, the spans 1, 2, 4, ... 128, and its
+128-sample delay is the last stage's.
+
+Tracking FFT
+------------
+
+The forward FFT's arithmetic applied to decisions: ``v[p] = (256 d_p, 0)``.
+The first stage's pair sum and difference are then 0 or ``+-512``, and the
+first stage stores only a decision (first half of the frame) or a
+difference code of two bits (second half), so its 128 entries are two bits
+wide. All later stages are as in the forward FFT.
+
+Pipeline form
+-------------
+
+Each stage is a single-path delay feedback butterfly with a delay line of
+``D`` entries that advances in every unfrozen cycle. For the first ``D``
+values of a frame of ``2D`` the stage stores the input and passes out the
+delay line's output (the differences of the previous frame). For the second
+``D`` values it passes out the sum and stores the difference. A first-value
+flag travels with the data and starts each stage's own frame counter, so no
+stage control is shared along the strip. A block enters as 256 values in
+consecutive unfrozen cycles and leaves the same way.
+
+The 128-entry delay of the forward and inverse FFTs is the 64x64 two-port
+memory, two 24-bit values a word. Delay lines of 8 to 64 entries are
+registers written as a circular buffer, with one clock gate per entry, so
+that only the entry being written is clocked. Lines of 1, 2 and 4 entries
+are plain shift registers, where a row gate would cost more than it saves.
+
+Every transform takes exactly 279 cycles from its first input to its first
+output: 255 cycles of delay lines and 24 of pipeline registers.
+
+Weighting
+=========
+
+For each position, ``Z = Y W``:
+``Z_I = sat12(rhu(Y_I W_I - Y_Q W_Q, 12))`` and
+``Z_Q = sat12(rhu(Y_I W_Q + Y_Q W_I, 12))``. The weight of position ``p``
+(bin ``bitrev8(p)``) is read from bank ``g mod 2`` in the cycle in which ``Y``
+arrives. The unit takes 8 cycles from ``Y`` in to ``Z`` out, the read
+included.
+
+Slicer
+======
+
+The slicer takes the inverse FFT's output in natural order and takes 2
+cycles. For positions ``64 - p`` to ``255`` it forms decisions, and for
+positions ``64 - p`` to ``255 - p`` it forms soft values, which are sent
+when the block's packet index is ``M + 2`` or more. The first soft value of
+a block is marked with ``soft_first``.
+
+The tracking FFT takes 256 decisions per block in position order. Positions
+``0`` to ``63 - p`` are the kept decisions of the previous block (its
+positions ``192`` to ``255 - p``), and positions ``64 - p`` to ``255`` are
+this block's own. The last ``p`` of these come from positions that the
+circular transform spoils, and are used because nothing better is known at
+that time. The kept decisions of the first block after a sync come from the
+previous packet; they reach no output, since LMS starts at block ``M + 3``.
+
+Spectrum store
+==============
+
+Each block's forward output ``Y`` is kept in slot ``g mod 4`` until the
+estimator uses it, 568 cycles later. Positions ``2i`` and ``2i + 1`` form one
+48-bit word (``Y_I``, ``Y_Q`` of the even position in bits 0 to 23). Pair
+``i`` goes to store ``i mod 2`` at address ``64 (g mod 4) + floor(i / 2)``.
+Each store then takes one write and one read in every four cycles. A read has
+the cycle it needs; a write waits in a one-word register for the next cycle
+without a read, which always comes within one cycle.
+
+Estimator
+=========
+
+The estimator takes the tracking FFT's output ``D`` for position ``p``,
+reads ``Y`` of the same block and position from the spectrum store, ``H``
+from the estimate memory (two bins a word, word ``floor(p / 2)``), and,
+in training, ``R`` of bin ``b = bitrev8(p)`` from the reference memory
+(address ``b``). It writes the new ``H`` back 16 cycles after ``D`` arrives.
+
+Preamble estimate
+-----------------
+
+``P = Y conj(R)``, ``P_I = Y_I R_I + Y_Q R_Q``, ``P_Q = Y_Q R_I - Y_I R_Q``.
+Block ``k`` of the preamble is the preamble period shifted by ``192k``
+samples, so its spectrum is that of block 0 times ``(-j)^(k b)``. ``P`` is
+therefore rotated back by ``j^((k b) mod 4)``, where a multiplication by
+``j`` maps ``(P_I, P_Q)`` to ``(-P_Q, P_I)``. Then
+``Q = rhu(rot(P), 9 + train_log2)`` per component, and ``H`` is set or
+accumulated as in the table of `Packets and blocks`_, with ``sat16``.
+
+The reference is programmed as
+``R[b] = floor(2^25 / conj(C[b]) + 0.5)`` per component, where ``C`` is the
+DFT of one preamble period as the forward FFT's input sees it at unit gain
+(``4`` times the chip amplitude). With chips of amplitude 64 the magnitudes
+are about 8192, and ``H`` is then 4096 times the channel's gain.
+
+LMS update
+----------
+
+From block ``M + 3`` on:
+
+* ``HD = rhu(H D, 12)`` per component (complex product, no saturation),
+* ``E = sat16(Y - HD)``,
+* ``G = E conj(D)``, ``G_I = E_I D_I + E_Q D_Q``, ``G_Q = E_Q D_I - E_I D_Q``,
+* ``H = sat16(H + rhu(G, 4 + mu_shift))``.
+
+A step of ``mu_shift = 0`` corrects the whole error of a bin whose ``|D|`` is
+256, the size that white decisions give.
+
+Weight calculator
+=================
+
+For every block from ``k = M - 1`` on, the new ``H`` of each position is
+turned into ``W = conj(H) 2^24 / (|H|^2 + N0)`` and written to bank
+``(g + 1) mod 2``, 24 cycles after it leaves the estimator.
+
+1. ``d = H_I^2 + H_Q^2 + 256 n0`` (32 bits unsigned).
+2. If ``d = 0``, ``W = 0``. Otherwise ``e`` is the position of the leading
+   one of ``d`` (0 to 31), and ``m = floor(d 2^(31 - e) / 2^16)``, which lies
+   in ``[32768, 65535]``.
+3. The table gives ``q0 = T[t]`` for ``t = floor((m - 32768) / 512)``, with
+   ``T[t] = floor(2^31 / (32768 + 512 t + 256) + 0.5)`` (64 entries).
+4. One Newton-Raphson step: ``c = 2^32 - m q0`` and
+   ``q1 = rhu(q0 c, 31)``, so that ``q1 ~ 2^31 / m``.
+5. ``W_I = sat16(rhu(H_I q1, e - 8))`` and
+   ``W_Q = sat16(rhu(-(H_Q q1), e - 8))``.
+
+With ``H = 4096`` and ``n0 = 0`` this gives ``W = 4096``.
+
+Weight banks
+============
+
+Weights are written one bin a cycle with the memory's bit mask, position
+``p`` in word ``floor(p / 2)`` (even position in bits 0 to 31, I low). For a
+block that starts at unfrozen cycle ``c0`` (``t0 = c0 + 6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event for position ``p``
+     - Unfrozen cycle
+   * - forward FFT input, sample ``p``
+     - ``t0 + p``
+   * - forward FFT output ``Y``, weight read request
+     - ``t0 + 279 + p``
+   * - inverse FFT input ``Z``
+     - ``t0 + 287 + p``
+   * - slicer input ``z``
+     - ``t0 + 566 + p``
+   * - soft value on the port
+     - ``t0 + 570 + p``
+   * - tracking FFT input
+     - ``t0 + 568 + p``
+   * - estimator input ``D``
+     - ``t0 + 847 + p``
+   * - estimate write, weight calculator input
+     - ``t0 + 863 + p``
+   * - weight write request
+     - ``t0 + 887 + p``
+
+The offset from a block's weight read to its own weight write is
+``L = 887 - 279 = 608`` cycles. Both streams visit the positions in the same
+order, so if the next block starts ``T1`` cycles later, every position is
+read by it before this block writes it when ``T1 < 607``, and after it when
+``T1 > 609``. For ``T1`` from 607 to 609 a read and a write of one word fall
+in one cycle, which the start rule forbids. Block ``k + 1`` reads the bank
+that block ``k`` writes, so ``T1 < 607`` is what gives the three-block rule.
+Block ``k + 3`` reads bank ``(k + 1) mod 2`` at least ``T3 = 768`` cycles
+after block ``k`` started, which is 160 cycles after block ``k`` writes the same
+position.
+
+Within a packet at line rate ``T1`` is at most 433 cycles. The interface
+requires every 192 consecutive samples of a packet to arrive within 600
+cycles, which keeps ``T1`` at 600 or less. If a block of a packet other
+than its block 0 nevertheless starts 607 or more unfrozen cycles after the
+previous block, the sticky status bit ``late_block`` is set. That block
+is then weighted with the weights of the block before it, and its outputs
+differ from the model's.
+
+Latency
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+     - Budget in the plan
+   * - input buffer (start to first sample)
+     - 6
+     - 6 (ahead of the bound)
+   * - forward FFT
+     - 255 + 24
+     - 255 + 24
+   * - weighting
+     - 8
+     - 8
+   * - inverse FFT
+     - 255 + 24
+     - 255 + 24
+   * - slicer
+     - 2
+     - 2
+   * - tracking FFT, first input to last output
+     - 510 + 24
+     - 510 + 24
+   * - estimator
+     - 16
+     - 16
+   * - weight calculator
+     - 24
+     - 24
+   * - total, first sample to last weight
+     - 1,142
+     - 1,200
+
+The tracking latency is 1,142 unfrozen cycles, 58 within the bound. The
+block measures it and keeps the largest value in ``MON_TRACK``. It also
+keeps in ``MON_BLOCK`` the largest number of unfrozen cycles between two
+block starts for which the second block's last sample was in the buffer 256
+cycles after the first start.
+
+Hold
+====
+
+``soft_ready`` is registered once at its pin, in ``ready_q``. The freeze
+enable ``run`` is ``ready_q``. It drives the enable of every clock gate past
+the input buffer's write side and the enables of every memory port there,
+through one buffer tree. A low ``soft_ready`` in cycle ``t`` therefore
+freezes the pipeline from the rising edge at the end of cycle ``t + 1``, and
+``soft_valid`` can be high once in cycle ``t + 1``. The output stage is two
+frozen registers deep: ``soft_data`` and ``soft_first`` come from the second,
+and ``soft_valid`` is a register that is never frozen and loads the second
+stage's valid AND ``run`` every cycle. It falls in the first frozen cycle, so
+no value is presented twice.
+
+While ``rst_core_s1`` is asserted, ``ready_q`` is set to 1, so every gated
+register sees clock edges while the units are in reset, whatever
+``soft_ready`` does. The write side of the input buffer, ``soft_valid``, the
+ring node and the crossings are never frozen.
+
+The demodulator's ready must meet this window: in every 1,000 consecutive
+cycles ``soft_ready`` is high in at least 700, and no low run exceeds 200
+cycles. The pipeline needs 256 unfrozen cycles a block against 303
+available at 70%, and the buffer then holds at most about 390 of its 512
+samples. A pattern outside the window can overflow the buffer, which sets
+``overflow``.
+
+Ring node and crossings
+=======================
+
+The ring node runs on ``ring_clk``, passes every byte on with one cycle of
+delay, and serves the packets addressed to it (:doc:`interface`). Its
+registers live in the ring domain. Requests to the core go through one
+four-phase handshake: the ring side holds a command (configuration update,
+reference write, reference read, status clear), an address and 32 data
+bits, and raises ``req``. The core synchronizes ``req`` with a two-flop
+synchronizer, performs the command, captures its status and any read data
+in a response register, and raises ``ack``. The ring synchronizes ``ack``,
+takes the response, and drops ``req``; the core then drops ``ack``. The
+held command and the response are qualified by the synchronized handshake
+and are bounded by a maximum delay of one ``clk`` period in the constraints.
+
+When no other request is pending, the ring side sends the configuration
+registers ``CTRL`` and ``N0`` in turn, so the core's copy follows the ring
+within a few ring cycles and is restored after a core reset. Every
+handshake also refreshes the ring's copy of the core status (``overflow``,
+``late_block``, ``MON_BLOCK``, ``MON_TRACK``).
+
+A reference write or read is performed in a core cycle that is unfrozen and
+in which the estimator does not read the reference memory (during training
+blocks it reads it every cycle for 256 cycles). The core acknowledges the
+request only after the access has been made, so a write is never lost to a
+stall, and ``REF_CTRL.busy`` stays set until then.
+
+Reset of one domain
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - core reset alone
+     - The pipeline, the input buffer's pointers, the packet state, the
+       core status and monitors are cleared, and no packet is active. The
+       memories keep their contents. The core's configuration copy returns
+       to the reset values and is refreshed from the ring within 10 ring
+       cycles. A ring request in flight is held and completed after the
+       reset. The ring keeps passing packets.
+   * - ring reset alone
+     - The ring registers return to their reset values, ``ring_out`` and
+       ``ring_out_frame`` are 0, and incoming bytes are ignored. A request
+       in flight to the core is abandoned and may or may not have been
+       performed. The core keeps running and picks up the reset values of
+       ``CTRL`` and ``N0`` at its next sync.
+
+``rst_n`` is sampled at the end of each cycle. If it is first high in cycle
+``c``, the units leave reset at the end of cycle ``c + 2``, and a sample or
+``soft_ready`` value presented in cycle ``c + 2`` is the first to be taken.
+``ring_rst_n`` likewise: a ring byte presented in cycle ``c + 2`` of
+``ring_clk`` is the first to be taken. No port accepts a transfer while the
+logic behind it is in reset, and ``soft_valid`` is 0 throughout a core reset.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_inbuf/u_ram/u_macro``
+     - ``fakeregfile_128x64``
+     - 512 samples, four a word
+   * - ``u_fwd_fft/u_delay128/u_ram/u_macro``
+     - ``fakeregfile_64x64``
+     - the forward FFT's 128-entry delay, two values a word
+   * - ``u_inv_fft/u_delay128/u_ram/u_macro``
+     - ``fakeregfile_64x64``
+     - the inverse FFT's 128-entry delay
+   * - ``u_spec_store/u_ram0/u_macro``, ``u_spec_store/u_ram1/u_macro``
+     - ``fakeram_256x64``
+     - four blocks of ``Y``, bin pairs, even pairs in store 0
+   * - ``u_estimator/u_est_ram/u_macro``
+     - ``fakeregfile_128x64``
+     - ``H``, two bins a word
+   * - ``u_weight_banks/u_bank0/u_macro``, ``u_weight_banks/u_bank1/u_macro``
+     - ``fakeregfile_128x64``
+     - ``W``, two bins a word
+   * - ``u_estimator/u_ref_ram/u_macro``
+     - ``fakeram7_256x32``
+     - ``R``, one bin a word at its bin number
+
+Every macro sits behind a wrapper that holds its enables low while
+``scan_en`` is high, so shifting never reads or writes it. The wrapper
+registers the read data before any logic: a read request in cycle ``c``
+gives data in the wrapper's register at the end of cycle ``c + 1``, usable
+in cycle ``c + 2``. That register is frozen with the unit. The macros'
+enables are active high, and the two-port macros have a write mask of one
+bit a data bit. The project's own simulation models hold the read data while
+the read enable is low, and stop the simulation on a read and a write of one
+address in one cycle. No design state may lead to that.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_hold``
+     - ``fde_hold``
+     - ``ready_q``, ``run``, the two output stage registers, ``soft_valid``
+   * - ``u_inbuf``
+     - ``fde_inbuf``
+     - sample writes, packets, block start rule, overflow, ``MON_BLOCK``
+   * - ``u_fwd_fft``
+     - ``fde_fft_fwd``
+     - forward FFT
+   * - ``u_weight_banks``
+     - ``fde_weight_banks``
+     - banks 0 and 1
+   * - ``u_weighting``
+     - ``fde_weighting``
+     - ``Z = Y W``
+   * - ``u_inv_fft``
+     - ``fde_fft_inv``
+     - inverse FFT
+   * - ``u_slicer``
+     - ``fde_slicer``
+     - soft values, decisions, kept decisions
+   * - ``u_trk_fft``
+     - ``fde_fft_trk``
+     - tracking FFT
+   * - ``u_spec_store``
+     - ``fde_spec_store``
+     - spectrum store
+   * - ``u_estimator``
+     - ``fde_estimator``
+     - preamble estimate, LMS, estimate and reference memories
+   * - ``u_weight_calc``
+     - ``fde_weight_calc``
+     - reciprocal and weights
+   * - ``u_core_regs``
+     - ``fde_core_regs``
+     - core side of the ring handshake, configuration sets, status
+   * - ``u_monitor``
+     - ``fde_monitor``
+     - ``MON_TRACK``
+   * - ``u_ring_node``
+     - ``fde_ring_node``
+     - ring protocol, ring registers, ring side of the handshake
+
+Units pass streams of one value a cycle with ``valid`` and ``first`` (the
+block's position 0), and an 8-bit block tag that is meaningful with
+``first``: bit 7 the packet bit, bits 6 to 2 the packet block index ``k``
+(saturating at 31), bits 1 to 0 the running block number ``g mod 4``. Each
+unit has ``clk``, a synchronous active-high reset ``rst`` (``rst_core_s2``),
+``run`` and ``scan_en``, and clocks its frozen registers from its own clock
+gate wrapper (``fde_clock_gate``) enabled by ``run``. The two configuration
+sets are held in ``u_core_regs``, and a unit takes the set that the packet
+bit selects at a block's first value.
+
+Scan and test
+=============
+
+Full scan uses the kit's ``SDFH`` flops in 16 chains balanced to within one
+flop, stitched by placement. Clock gates take ``scan_en`` on their test
+enable. In ``test_mode`` the ring domain is clocked by ``clk`` through the
+clock multiplexer wrapper. No chain ends on a synchronizer's first stage.
+The scan ports ``scan_in`` and ``scan_out`` are declared in the RTL, with
+``scan_out`` tied low until the chains are stitched.
