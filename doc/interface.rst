@@ -108,8 +108,8 @@ A sample is taken in every cycle in which ``smp_valid`` is high, at most one
 a cycle and never throttled. ``smp_sync`` with ``smp_valid`` starts a packet:
 the block restarts its block count at that sample, and any second
 ``smp_sync`` starts another packet at once. Exactly one ``smp_sync`` must be
-given per packet, at the first sample of the preamble that the front end
-passes on. A pulse in every preamble period restarts training each time and
+given per packet, on a preamble sample at least 64 samples after the
+start of the preamble as received. A pulse in every preamble period restarts training each time and
 prevents it. From the sync sample to the first payload sample there must be
 at least ``192 (M + 2) + 64`` samples, where ``M`` is the number of training
 blocks. Within a packet, every 192 consecutive samples must arrive within
@@ -180,7 +180,7 @@ Registers
      - read, write
      - ``0x00000042``
      - bits 2 to 0 ``train_log2`` (0 to 4; 5 to 7 act as 4), bits 7 to 4
-       ``mu_shift``, bits 13 to 8 ``main_delay``
+       ``mu_shift`` (2 or more in operation), bits 13 to 8 ``main_delay``
    * - ``0x08``
      - ``N0``
      - read, write

@@ -116,7 +116,7 @@ Training runs over ``M = 2^CTRL.train_log2`` blocks (1, 2, 4, 8 or 16).
      - Weight write
      - Soft values sent
    * - ``0``
-     - ``H = Q`` (first preamble product)
+     - ``H = sat16(Q)`` (first preamble product)
      - when ``M = 1``
      - no
    * - ``1`` to ``M - 1``
@@ -136,7 +136,9 @@ Block ``M + 2`` is the first to be weighted with weights from the trained
 estimate, and ``M + 3`` the first whose 256 decisions all came from such
 weights, so it starts the LMS updates. The front end must give at least
 ``192(M + 2) + 64`` preamble samples from the sync sample to the first
-payload sample. The packet's configuration (``train_log2``, ``mu_shift``,
+payload sample. The sync sample must also lie at least 64 samples after
+the start of the preamble as received, so that the echoes that block 0
+holds come from preamble chips too. The packet's configuration (``train_log2``, ``mu_shift``,
 ``main_delay``, ``n0``) is taken from the core's copy of the ring registers
 when the sync sample is written, and every block carries a packet bit that
 selects the configuration of its own packet. Blocks of an earlier packet
@@ -215,7 +217,16 @@ pipeline. ``S = 8`` butterfly stages are numbered ``s = 1 .. 8`` with span
   ``+512 sin`` for ``c_Q``, quantized the same way.
 
 The total gain is ``2^8`` of the stages with a sum less ``2^4`` of the BF II
-halvings, so a block of white samples keeps its RMS value.
+halvings, so a block of white samples keeps its RMS value, with about eight
+times headroom for random BPSK chips. A block of equal chips reaches 4096 in
+bin 0 and saturates. Round half up biases every halving upwards, and the
+bias gathers at position 0 of the inverse transform's output (about +14 LSB
+in I and Q on chips of 256, 3 to 10 LSB at positions 1 to 3). Those
+positions enter the soft window only for a main delay of 61 or more.
+
+The inverse table is not the conjugate of the forward table at every entry:
+at ``e' = 64`` the forward ``c_Q`` is -512, and the inverse one is clamped
+to 511.
 
 Forward FFT (decimation in frequency)
 -------------------------------------
@@ -294,7 +305,8 @@ a block is marked with ``soft_first``.
 The tracking FFT takes 256 decisions per block in position order. Positions
 ``0`` to ``63 - p`` are the kept decisions of the previous block (its
 positions ``192`` to ``255 - p``), and positions ``64 - p`` to ``255`` are
-this block's own. The last ``p`` of these come from positions that the
+this block's own. After a core reset the kept decisions are all ``+1``.
+The last ``p`` of these come from positions that the
 circular transform spoils, and are used because nothing better is known at
 that time. The kept decisions of the first block after a sync come from the
 previous packet; they reach no output, since LMS starts at block ``M + 3``.
@@ -347,7 +359,18 @@ From block ``M + 3`` on:
 * ``H = sat16(H + rhu(G, 4 + mu_shift))``.
 
 A step of ``mu_shift = 0`` corrects the whole error of a bin whose ``|D|`` is
-256, the size that white decisions give.
+256, the size that white decisions give. Since ``|D|^2`` of a bin varies
+from block to block, the gain of a bin exceeds 2 in about 13% of blocks at
+``mu_shift = 0``, and the update then diverges. ``mu_shift`` must be 2 or
+more in operation; the reset value is 4.
+
+The block ``Y`` holds echoes of chips from before the block, while ``D``
+treats the block as circular, so the error ``E`` does not fall to zero.
+In the model, on a static channel without noise, the estimate settles at
+about 5% (``mu_shift = 4``) to 7% (``mu_shift = 2``) RMS error, against
+under 1% right after training, with no decision errors. A time-domain
+window of the error would remove this at the cost of two more transforms,
+and is not part of this design.
 
 Weight calculator
 =================
