@@ -156,8 +156,9 @@ passes it on with the hop count one lower. A packet with done 0 and hop
 count 0 is for this node. The node sets done, and for a read it replaces
 the data bytes with the register's value, read when byte 1 arrives. A write
 takes effect after byte 5, and only if the frame lasted exactly six bytes.
-A packet with done set is passed on unchanged. A frame of another length is
-passed on unchanged and not acted on.
+A packet with done set is passed on unchanged. A frame of another length
+addressed to this node is passed on with the same changes to its first six
+bytes, since they leave before its end is seen, and its write is not made.
 
 Registers
 =========

@@ -165,7 +165,9 @@ of one word in one cycle.
 A sample is written only if its word does not overwrite the word holding
 the oldest sample still needed, ``O``: sample ``n`` is accepted when
 ``n < 4 floor(O / 4) + 512``. Otherwise it is dropped, its sequence number is
-not used, and the sticky status bit ``overflow`` is set. ``O`` is the first
+not used, and the sticky status bit ``overflow`` is set. A dropped sync
+sample still starts the new packet, whose sample 0 is then the next sample
+accepted. ``O`` is the first
 sample of the next block to start. While a block is read, ``O`` is the
 sample that it reads next, or the first sample of the following block,
 whichever is earlier. At a sync, the blocks of the old packet whose last
@@ -274,11 +276,14 @@ flag travels with the data and starts each stage's own frame counter, so no
 stage control is shared along the strip. A block enters as 256 values in
 consecutive unfrozen cycles and leaves the same way.
 
-The 128-entry delay of the forward and inverse FFTs is the 64x64 two-port
-memory, two 24-bit values a word. Delay lines of 8 to 64 entries are
-registers written as a circular buffer, with one clock gate per entry, so
-that only the entry being written is clocked. Lines of 1, 2 and 4 entries
-are plain shift registers, where a row gate would cost more than it saves.
+The 128-cycle delay of the forward and inverse FFTs is the 64x64 two-port
+memory, two 24-bit values a word, read two words ahead of the write so
+that the two never meet on one word. Each span counts the stage's own
+difference register, so a span of ``D`` cycles holds ``D - 1`` or fewer
+entries. Spans of 8 to 64 are registers written as a circular buffer
+(``D - 2`` entries and a read register), with one clock gate per entry, so
+that only the entry being written is clocked. Spans of 1, 2 and 4 are plain
+shift registers, where a gate per entry would cost more than it saves.
 
 Every transform takes exactly 279 cycles from its first input to its first
 output: 255 cycles of delay lines and 24 of pipeline registers.
@@ -480,7 +485,8 @@ Latency
      - 1,200
 
 The tracking latency is 1,142 unfrozen cycles, 58 within the bound. The
-block measures it and keeps the largest value in ``MON_TRACK``. It also
+block measures it for every block that writes weights and keeps the largest
+value in ``MON_TRACK``. It also
 keeps in ``MON_BLOCK`` the largest number of unfrozen cycles between two
 block starts for which the second block's last sample was in the buffer 256
 cycles after the first start.
