@@ -238,9 +238,12 @@ Reference memory
 A write to ``REF_WDATA`` stores the value at bin ``REF_ADDR``, and
 ``REF_ADDR`` steps by one once the core has made the write. Writing 1 to
 ``REF_CTRL`` bit 0 reads bin ``REF_ADDR`` into ``REF_RDATA``. Both set
-``REF_CTRL.busy`` until the core has made the access, which takes up to
-about 6 ring cycles when the estimator is idle and up to 256 core cycles
-more during a training block or a stall. The ring master must poll
+``REF_CTRL.busy`` until the core has made the access, which takes
+about 6 ring cycles when the estimator is idle. During training the
+estimator reads the reference memory in every cycle of a block, so an
+access waits for the gap after the last training block (up to ``256 M``
+core cycles, 4,096 at ``M = 16``, with blocks back to back), and it also
+waits through a stall. The ring master must poll
 ``busy`` and start no access while it is set. A write to ``REF_WDATA`` or
 ``REF_CTRL`` while ``busy`` is set is ignored and sets
 ``STATUS.ref_overrun``.

@@ -142,7 +142,11 @@ holds come from preamble chips too. The packet's configuration (``train_log2``, 
 ``main_delay``, ``n0``) is taken from the core's copy of the ring registers
 when the sync sample is written, and every block carries a packet bit that
 selects the configuration of its own packet. Blocks of an earlier packet
-that are still in the pipeline therefore finish with their own settings.
+that are still in the pipeline therefore finish with their own settings,
+provided that no two newer syncs have arrived by the time they write their
+last weight. A block writes its last weight 1,148 cycles after it starts,
+and at line rate a packet of the least length (640 samples) lasts 1,444
+cycles, so this holds whenever packets arrive at line rate.
 
 Every block that starts also gets a running block number ``g`` (not reset by
 a sync). Its spectrum goes to store slot ``g mod 4``, and its weights go to
