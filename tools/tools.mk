@@ -1,0 +1,29 @@
+# tools of the flow: synthesis gatesyn, place and route laypnr, pictures
+# openroad, equivalence eqcheck
+THREADS ?= 6
+export THREADS
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH_VERSION = gatesyn --version
+PNR_VERSION = laypnr --version
+EQCHECK_VERSION = eqcheck --version
+
+# synthesis: $(call run_synth,OUT_DIR)
+run_synth = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) > $(1)/synth.log 2>&1 \
+	|| { tail -30 $(1)/synth.log; exit 1; }
+
+# synchronizer instances for scan stitching: $(call run_synchronizers,OUT_FILE,LOG)
+run_synchronizers = gatesyn tools/synchronizers.tcl $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# place and route: $(call run_pnr,SCRIPT,LOG)
+run_pnr = laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# equivalence of a netlist of the flow with the RTL: $(call run_equivalence,NETLIST,SYNTH_DIR,WORK_DIR)
+EQUIV_SCRIPTS = tools/eqcheck.sh
+run_equivalence = tools/eqcheck.sh $(1) $(2) $(3)
+
+# pictures from a DEF: $(call run_picture,SCRIPT,LOG)
+run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
