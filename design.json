@@ -73,18 +73,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=train1",
-      "+test=train2",
+      "+test=train2 +seed=2",
       "+test=train8",
-      "+test=train16",
-      "+test=sync",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=train16 +seed=16",
+      "+test=sync +seed=6",
+      "+test=corereset +seed=7",
+      "+test=ringreset +seed=8",
       "+test=window",
       "+test=ring",
-      "+test=maindelay",
-      "+test=decisions"
+      "+test=maindelay +seed=11",
+      "+test=decisions +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

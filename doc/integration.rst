@@ -43,6 +43,9 @@ other. Both resets are synchronous to their clocks and active low. Each
 domain can be reset alone, with the outcomes listed in the specification
 (Reset of one domain). ``rst_n`` must be low for at least four cycles of
 ``clk``, and ``ring_rst_n`` for at least four cycles of ``ring_clk``.
+After power-up the first packet must start at least 20 ring cycles after
+both resets have ended, since the core's copy of the configuration is
+loaded only by the ring.
 
 Test
 ====

@@ -538,7 +538,9 @@ and are bounded by a maximum delay of one ``clk`` period in the constraints.
 
 When no other request is pending, the ring side sends the configuration
 registers ``CTRL`` and ``N0`` in turn, so the core's copy follows the ring
-within a few ring cycles and is restored after a core reset. Every
+within 10 ring cycles. The copy has no reset of its own. After power-up
+it is unknown until the first refresh, so the first packet must start at
+least 20 ring cycles after both resets have ended. Every
 handshake also refreshes the ring's copy of the core status (``overflow``,
 ``late_block``, ``MON_BLOCK``, ``MON_TRACK``).
 
@@ -559,9 +561,9 @@ Reset of one domain
    * - core reset alone
      - The pipeline, the input buffer's pointers, the packet state, the
        core status and monitors are cleared, and no packet is active. The
-       memories keep their contents. The core's configuration copy returns
-       to the reset values and is refreshed from the ring within 10 ring
-       cycles. A ring request in flight is held and completed after the
+       memories and the core's configuration copy keep their contents, so
+       a packet synced right after the reset runs with the ring's
+       settings. A ring request in flight is held and completed after the
        reset. The ring keeps passing packets.
    * - ring reset alone
      - The ring registers return to their reset values, ``ring_out`` and

@@ -55,3 +55,98 @@ reason = "command held stable by the ring while the request is up; the core capt
 scheme = "qualified"
 from = ["u_core_regs.resp"]
 reason = "response held by the core while the acknowledge is up; the ring captures it behind the acknowledge's synchronizer"
+
+# port drivers, loads and the budgets that the limits leave to the implementation
+[[timing.port]]                 # samples: the abutting front end's register drives a short wire
+name = "smp_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]                 # ready: a weak edge from the demodulator's far side
+name = "soft_ready"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]                 # soft values: the demodulator's input register next door
+name = "soft_*"
+modes = ["func"]
+load_ff = 3
+
+[[timing.port]]                 # ring to the neighbouring nodes
+name = "ring_in*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+load_ff = 10
+
+[[timing.port]]                 # ring reset, on the ring clock
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]                 # core reset and scan, a third of the core period
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+load_ff = 5
+
+[[timing.port]]                 # clock roots
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]                 # shift: every port on clk, 4 ns of 10
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "soft_ready"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 5
+
+[[timing.port]]
+name = "soft_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 3
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"

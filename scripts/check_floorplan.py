@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+"""Hold a placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+NORTH_PORTS = ("smp_",)
+SOUTH_PORTS = ("soft_",)
+PLAN_REGIONS = [(0, 25), (25, 50), (50, 110), (110, 170), (170, 280)]
+REGION_LIMIT = 0.85
+ASPECT = 4.0
+START_UTILIZATION = 0.52
+MACRO_HEIGHT_42 = 42.0
+
+
+def read_settings(path):
+    """Plain 'set name value' lines and braced lists of the settings file."""
+    text = open(path).read()
+    settings = {}
+    for match in re.finditer(r"^set (\w+) (\{.*?\n?\}|\S+)", text, re.S | re.M):
+        value = match.group(2)
+        if value.startswith("{"):
+            value = value[1:-1]
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "specialnets": []}
+    text = open(path).read()
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for item in section.split(";"):
+        words = item.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
+        }
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for item in section.split(";"):
+        words = item.split()
+        if len(words) < 2 or words[0] != "-" or "SPECIAL" in words:
+            continue
+        layer = re.search(r"LAYER (\w+)", item)
+        place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        design["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "place": (int(place.group(2)), int(place.group(3))) if place else None,
+        }
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if blockages:
+        for item in blockages.group(1).split(";"):
+            rect = re.search(r"PLACEMENT (\+ SOFT )?.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+            if rect:
+                box = tuple(int(value) for value in rect.groups()[1:])
+                design["blockages"].append((bool(rect.group(1)), box))
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE (\w+)", special.group(1)):
+            design["specialnets"].append((match.group(1), int(match.group(2)), match.group(3)))
+    return design
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    inputs = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+            if size:
+                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+            # clock pins need no hold buffers
+            pins = re.findall(r"PIN (\S+)\s+DIRECTION (\w+) ;\s+USE (\w+)", macro.group(2))
+            inputs[macro.group(1)] = sum(1 for name, direction, use in pins
+                                         if direction == "INPUT" and use == "SIGNAL" and not name.endswith("clk"))
+    return sizes, inputs
+
+
+def trace_chains(path, design):
+    """Chains by the netlist: each scan flop's SI back through buffers and
+    inverters to the QN of the flop before it, or to a scan_in port."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    driver = {}
+    inputs = {}
+    for item in section.split(";"):
+        words = item.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = words[1]
+        for match in re.finditer(r"\( (\S+) (\S+) \)", item):
+            owner, pin = match.groups()
+            if owner == "PIN":
+                if pin.startswith("scan_in"):
+                    driver[net] = ("PIN", pin)
+                elif pin.startswith("scan_out"):
+                    inputs[("PIN", pin)] = net
+                continue
+            if pin in ("QN", "Y"):
+                driver[net] = (owner, pin)
+            else:
+                inputs[(owner, pin)] = net
+
+    def source(owner, pin):
+        net = inputs.get((owner, pin))
+        while net is not None and net in driver:
+            cell, out = driver[net]
+            if cell == "PIN" or out == "QN":
+                return driver[net]
+            master = design["components"][cell]["master"]
+            if not master.startswith(("BUF", "INV")):
+                return None
+            net = inputs.get((cell, "A"))
+        return None
+
+    following = {}
+    starts = {}
+    for name, component in design["components"].items():
+        if not component["master"].startswith("SDFH"):
+            continue
+        found = source(name, "SI")
+        if found is None:
+            continue
+        if found[0] == "PIN":
+            starts[int(re.search(r"\[(\d+)\]", found[1]).group(1))] = name
+        else:
+            following[found[0]] = name
+    chains = {}
+    for chain, name in starts.items():
+        members = [name]
+        while members[-1] in following and len(members) <= len(design["components"]):
+            members.append(following[members[-1]])
+        # a chain ends at the scan_out of its own number
+        end = source("PIN", f"scan_out[{chain}]")
+        if end is None or end[0] != members[-1]:
+            members.append("(no scan_out)")
+        chains[chain] = members
+    return chains
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", required=True, help="outline.txt of the floorplan stage")
+    parser.add_argument("--scan", action="store_true", help="trace the stitched scan chains")
+    parser.add_argument("--synchronizers", help="synchronizer instances, for the chain ends")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    args = parser.parse_args()
+
+    faults = []
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    outline = dict(line.split(None, 1) for line in open(args.outline) if line.strip())
+    dbu = design["units"]
+    lefs = [os.path.join(args.platform, "lef", name) for name in os.listdir(os.path.join(args.platform, "lef"))
+            if name.endswith(".lef") and not name.startswith("asap7_tech")]
+    sizes, inputs = read_lef_sizes(lefs)
+
+    # outline and starting utilization
+    core_width, core_height = (float(value) for value in outline["core_um"].split())
+    die = [value / dbu for value in design["die"]]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    margin_x, margin_y = float(settings["die_margin_x"]), float(settings["die_margin_y"])
+    core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
+    for name, width, height in (("core", core_width, core_height), ("die", die_width, die_height)):
+        if abs(width / height - ASPECT) > 1e-3:
+            faults.append(f"{name} is {width:.3f} x {height:.3f} um, not {ASPECT:.0f}:1")
+    if abs(float(settings["core_utilization"]) - START_UTILIZATION) > 1e-9:
+        faults.append(f"starting utilization set to {settings['core_utilization']}, not {START_UTILIZATION}")
+    start = float(outline["utilization"])
+    if abs(start - START_UTILIZATION) > 0.01:
+        faults.append(f"starting utilization {start:.3f}, not {START_UTILIZATION}")
+    print(f"outline: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
+          f"starting utilization {start:.3f}")
+
+    # macros: flush with their edge, pins towards their logic, in their
+    # region, apart from each other, with halo and hold-buffer channel
+    plan = settings["macro_plan"].split()
+    plan = [plan[index:index + 4] for index in range(0, len(plan), 4)]
+    scale = core_width / float(settings["plan_width"])
+    halo = float(settings["macro_halo"])
+    buffer_width, buffer_height = sizes[settings["hold_buffer"]]
+    boxes = []
+    for path, plan_x, edge, pin_side in plan:
+        name = path.replace("/", ".")
+        component = design["components"].get(name)
+        if component is None or component["place"] is None:
+            faults.append(f"macro {path} is missing or not placed")
+            continue
+        master = component["master"]
+        width, height = sizes[master]
+        x, y, orientation = component["place"]
+        x, y = x / dbu, y / dbu
+        box = (x, y, x + width, y + height)
+        boxes.append((path, master, edge, box))
+        expected = "N" if pin_side == "west" else "FN"
+        if orientation != expected:
+            faults.append(f"{path}: orientation {orientation}, pins must face {pin_side} ({expected})")
+        if edge == "north" and abs(box[3] - core[3]) > 1e-3:
+            faults.append(f"{path}: not flush with the north core edge")
+        if edge == "south" and abs(box[1] - core[1]) > 1e-3:
+            faults.append(f"{path}: not flush with the south core edge")
+        if box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3:
+            faults.append(f"{path}: outside the core")
+        if plan_x != "east":
+            region = next(region for region in PLAN_REGIONS if region[0] <= float(plan_x) < region[1])
+            slack = float(settings["site_width"])
+            if not (core[0] + region[0] * scale - slack <= x and box[2] <= core[0] + region[1] * scale + slack):
+                faults.append(f"{path}: x {x:.2f} to {box[2]:.2f} um leaves its region {region[0]} to {region[1]} um of the plan")
+        elif abs(box[2] - core[2]) > 1e-3:
+            faults.append(f"{path}: not at the east end of the core")
+        if round((x - core[0]) * dbu) % round(float(settings["site_width"]) * dbu) and abs(box[2] - core[2]) > 1e-3:
+            faults.append(f"{path}: x {x:.3f} um is off the site grid")
+
+        hard = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        hard = (max(hard[0], core[0]), max(hard[1], core[1]), min(hard[2], core[2]), min(hard[3], core[3]))
+        if not any(not soft and all(abs(a / dbu - b) < 2e-3 for a, b in zip(rect, hard))
+                   for soft, rect in design["blockages"]):
+            faults.append(f"{path}: no keep-out of {halo} um round the macro")
+        needed = (int(settings["hold_buffers_per_pin"]) * inputs[master] * buffer_width * buffer_height
+                  / (float(settings["hold_channel_density"]) * height))
+        channel = [rect for soft, rect in design["blockages"] if soft
+                   and abs((rect[2] if pin_side == "west" else rect[0]) / dbu
+                           - (hard[0] if pin_side == "west" else hard[2])) < 2e-3]
+        if not channel or (channel[0][2] - channel[0][0]) / dbu < needed - 1e-3:
+            found = (channel[0][2] - channel[0][0]) / dbu if channel else 0.0
+            faults.append(f"{path}: hold-buffer channel of {found:.3f} um on its {pin_side} side, "
+                          f"{needed:.3f} um needed for {inputs[master]} inputs")
+    for index, (path, master, edge, box) in enumerate(boxes):
+        for other_path, other_master, other_edge, other in boxes[index + 1:]:
+            if overlap(box, other):
+                faults.append(f"{path} overlaps {other_path}")
+        if sizes[master][1] >= MACRO_HEIGHT_42 - 1e-3:
+            for other_path, other_master, other_edge, other in boxes:
+                if other_edge == "north" and box[0] < other[2] and other[0] < box[2]:
+                    faults.append(f"{path} (42 um) shares an x range with the north macro {other_path}")
+    print(f"macros: {len(boxes)} placed")
+
+    # no cell inside a keep-out
+    hard_boxes = [rect for soft, rect in design["blockages"] if not soft]
+    inside = 0
+    for name, component in design["components"].items():
+        if component["place"] is None or component["master"] in sizes and component["master"].startswith(("fake",)):
+            continue
+        width, height = sizes.get(component["master"], (0, 0))
+        cx = component["place"][0] + width * dbu / 2
+        cy = component["place"][1] + height * dbu / 2
+        if any(rect[0] < cx < rect[2] and rect[1] < cy < rect[3] for rect in hard_boxes):
+            inside += 1
+    if inside:
+        faults.append(f"{inside} cells lie in a macro keep-out")
+
+    # utilization, overall and per region of the plan
+    cell_area = 0.0
+    region_area = [[0.0, 0.0] for _ in range(2 * len(PLAN_REGIONS))]
+    middle = (core[1] + core[3]) / 2
+    for name, component in design["components"].items():
+        master = component["master"]
+        if component["place"] is None or master.startswith("fake"):
+            continue
+        width, height = sizes[master]
+        cell_area += width * height
+        cx = component["place"][0] / dbu + width / 2
+        cy = component["place"][1] / dbu + height / 2
+        plan_cx = (cx - core[0]) / scale
+        for number, (low, high) in enumerate(PLAN_REGIONS):
+            if low <= plan_cx < high or (number == len(PLAN_REGIONS) - 1 and plan_cx >= high):
+                region_area[2 * number + (cy < middle)][0] += width * height
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, _, box in boxes)
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    print(f"utilization: {100 * utilization:.1f}% of the core (cells, taps and macros)")
+    for number, (low, high) in enumerate(PLAN_REGIONS):
+        for half, label in ((0, "north"), (1, "south")):
+            x0 = core[0] + low * scale
+            x1 = core[2] if number == len(PLAN_REGIONS) - 1 else core[0] + high * scale
+            y0, y1 = (middle, core[3]) if half == 0 else (core[1], middle)
+            free = (x1 - x0) * (y1 - y0)
+            for _, _, _, box in boxes:
+                for soft, rect in [(False, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))]:
+                    dx = max(0.0, min(x1, rect[2]) - max(x0, rect[0]))
+                    dy = max(0.0, min(y1, rect[3]) - max(y0, rect[1]))
+                    free -= dx * dy
+            share = region_area[2 * number + half][0] / free if free > 0 else 0.0
+            print(f"  {label} {low:3d} to {high:3d} um of the plan: {100 * share:5.1f}% of its free area")
+            if share > REGION_LIMIT:
+                faults.append(f"{label} region {low} to {high} um is {100 * share:.0f}% full")
+
+    # pins on their edges and layers
+    for port, pin in design["pins"].items():
+        if pin["place"] is None:
+            faults.append(f"port {port} is not placed")
+            continue
+        x, y = pin["place"]
+        edges = []
+        if x <= design["die"][0] + 100:
+            edges.append("west")
+        if x >= design["die"][2] - 100:
+            edges.append("east")
+        if y <= design["die"][1] + 100:
+            edges.append("south")
+        if y >= design["die"][3] - 100:
+            edges.append("north")
+        expected = "north" if port.startswith(NORTH_PORTS) else "south" if port.startswith(SOUTH_PORTS) else "west"
+        if edges != [expected]:
+            faults.append(f"port {port} on {' and '.join(edges) or 'no edge'}, not {expected}")
+        layer = settings["pin_layer_horizontal"] if expected == "west" else settings["pin_layer_vertical"]
+        if pin["layer"] != layer:
+            faults.append(f"port {port} on {pin['layer']}, not {layer}")
+    print(f"pins: {len(design['pins'])} checked")
+
+    # routing layers: signals within M1 to M7, supply straps on M8 and M9
+    def layer_range(text):
+        low, high = text.split("-")
+        return int(low[1:]), int(high[1:])
+    for key in ("signal_layers", "clock_layers"):
+        low, high = layer_range(settings[key])
+        if low < 1 or high > 7:
+            faults.append(f"{key} {settings[key]} leaves M1 to M7")
+    if layer_range(settings["signal_layers"])[1] != 7:
+        faults.append(f"signal layers end on M{layer_range(settings['signal_layers'])[1]}, not M7")
+    if settings["strap_layers"].split() != ["M8", "M9"] or settings["supply_pin_layer"] != "M9":
+        faults.append(f"supply straps on {settings['strap_layers']}, pins on {settings['supply_pin_layer']}, not M8 and M9")
+    riser = round(float(settings["riser_width"]) * dbu)
+    for layer, width, shape in design["specialnets"]:
+        if shape != "STRIPE" or width == 0:
+            continue
+        if layer in ("M8", "M9"):
+            continue
+        if layer == settings["riser_layer"] and width <= riser:
+            continue
+        faults.append(f"supply stripe of {width / dbu} um on {layer}")
+        break
+    print(f"layers: signals {settings['signal_layers']}, clocks {settings['clock_layers']}, "
+          f"straps {settings['strap_layers']}")
+
+    # scan chains, traced through the netlist from scan_in to scan_out
+    if args.scan:
+        chains = trace_chains(args.def_file, design)
+        for chain, members in sorted(chains.items()):
+            if members[-1] == "(no scan_out)":
+                faults.append(f"scan chain {chain} does not end at scan_out[{chain}]")
+                members.pop()
+        lengths = [len(members) for members in chains.values()]
+        wanted = int(settings["scan_chains"])
+        flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDFH"))
+        if sorted(chains) != list(range(wanted)):
+            faults.append(f"scan chains {sorted(chains)} found, not 0 to {wanted - 1}")
+        if lengths and max(lengths) - min(lengths) > 1:
+            faults.append(f"scan chains of {min(lengths)} to {max(lengths)} flops, not balanced within one")
+        if sum(lengths) != flops:
+            faults.append(f"scan chains hold {sum(lengths)} of {flops} scan flops")
+        first = set()
+        if args.synchronizers:
+            first = {line.strip().replace("/", ".") + "." + settings["synchronizer_first_stage"]
+                     for line in open(args.synchronizers) if line.strip()}
+        for chain, members in sorted(chains.items()):
+            last = re.sub(r"\$.*$", "", members[-1].replace("\\", "")) if members else ""
+            if last in first:
+                faults.append(f"scan chain {chain} ends on the synchronizer stage {last}")
+        print(f"scan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    if faults:
+        sys.exit(1)
+    print("floorplan check passed")
+
+
+if __name__ == "__main__":
+    main()
