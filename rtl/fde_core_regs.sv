@@ -77,13 +77,11 @@ module fde_core_regs (
   logic [2:0]  train_clamped;
   logic [28:0] copy_cfg;
 
+  // no reset: a core reset keeps the copy, which only the ring's refresh
+  // loads, so that a packet synced right after the reset runs with the
+  // ring's settings and not with ones that depend on the refresh phase
   always_ff @(posedge clk) begin
-    if (rst) begin
-      train_log2 <= 3'd2;
-      mu_shift   <= 4'd4;
-      main_delay <= 6'd0;
-      n0         <= 16'h1000;
-    end else if (take && cmd_code == CODE_CONFIG) begin
+    if (take && cmd_code == CODE_CONFIG) begin
       if (cmd_addr == ADDR_CTRL) begin
         train_log2 <= cmd_data[2:0];
         mu_shift   <= cmd_data[7:4];
