@@ -15,3 +15,24 @@ $(SIM_DIR)/reset/reset.log: $(RTL_FILES) $(SIM_MODELS) $(KIT_CELLS) tests/reset/
 	  || { tail -20 $@.tmp; exit 1; }
 	grep -q '^RESET PASS$$' $@.tmp
 	mv $@.tmp $@
+
+# scan shift on a stitched netlist: every chain flushed from X in four
+# states, macro enables low throughout
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(BUILD_DIR)/3_2_place.v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_SEED ?= 1
+
+.PHONY: scan-sim
+
+$(SCAN_DIR)/netlist_cells.v: $(KIT_CELLS) scripts/netlist_sim_cells.sh
+	scripts/netlist_sim_cells.sh $(KIT_CELLS) $@
+
+# the chain list is read again at every run, since SCAN_CHAINS may name an older file
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_MODELS) $(SCAN_DIR)/netlist_cells.v tests/scan/fde_scan_tb.sv
+	python3 scripts/scan_chains_sv.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
+	printf '%s\n' $(SCAN_NETLIST) $(SIM_MODELS) $(SCAN_DIR)/netlist_cells.v tests/scan/fde_scan_tb.sv > $(SCAN_DIR)/files.f
+	poppy sim -f $(SCAN_DIR)/files.f --top fde_scan_tb -nospecify +incdir+$(SCAN_DIR) --seed $(SCAN_SEED) \
+	  --threads 2 --build-threads 2 > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
+	  grep -e '^chain *[0-9]* length' -e '^chain list' -e '^macro ' -e ' passed, ' -e 'error' -e '^FATAL' $(SCAN_DIR)/scan.log | head -60; \
+	  test $$status -eq 0 && grep -q '^SCAN PASS$$' $(SCAN_DIR)/scan.log

@@ -27,3 +27,7 @@ run_equivalence = tools/eqcheck.sh $(1) $(2) $(3)
 run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
+
+# every tool of the flow is on the path
+tool-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing: $$tool"; exit 1; }; done
