@@ -13,7 +13,7 @@ export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
 .PHONY: synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
-  test model-test unit reset-sim bench
+  check model-test unit reset-sim bench
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -72,6 +72,10 @@ $(BUILD_DIR)/fde_place.png: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/picture.
 	$(call run_picture,flow/picture.tcl,$(LOGS)/picture.log)
 	convert $(BUILD_DIR)/fde_place_full.png -resize 800x -colors 64 $@
 
+# files that the placement and stitching stages write beside their database
+$(BUILD_DIR)/3_2_place.v $(BUILD_DIR)/3_2_place.def: $(BUILD_DIR)/3_2_place.odb ;
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/3_1_scan_stitch.odb ;
+
 # checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/3_2_place.def
 
@@ -91,7 +95,7 @@ $(BUILD_DIR)/equivalence/passed: $(BUILD_DIR)/3_2_place.odb $(SUMS)/rtl_files.tx
 
 # constraints and taps of the placed design, before routing
 early: $(BUILD_DIR)/3_2_place.odb
-	signoff run signoff/fde.toml --early $(PLACED_DEF)
+	signoff run signoff/fde.toml --early $(PLACED_DEF) --out build/signoff/early
 
 # synthesis through global placement with its checks; a stage stops on
 # a constraint that finds nothing, an unconstrained endpoint or a supply
@@ -117,4 +121,9 @@ reset-sim: $(SIM_DIR)/reset/reset.log
 bench:
 	signoff run signoff/fde.toml --only lock,design,bench --out build/signoff/bench
 
-test: model-test reset-sim bench
+# what continuous integration runs
+check: model-test reset-sim
+	signoff run signoff/fde.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) scan-sim
+	signoff run signoff/fde.toml --early $(PLACED_DEF) --out build/signoff/early

@@ -54,5 +54,44 @@ if {[llength $others]} {
 }
 puts "scan_swap: $swapped flops swapped"
 
+# clock gates that synthesis inferred come with their test enable tied
+# low, which would stop the registers behind them from shifting
+set regated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} {
+    set tied 1
+  } else {
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr regated
+  if {$net eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} continue
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan_swap: $regated clock gates given scan_en as their test enable"
+
 global_connect
 save_stage 2_3_scan_swap

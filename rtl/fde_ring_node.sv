@@ -68,9 +68,6 @@ module fde_ring_node (
   logic [31:0] read_value;
   logic [31:0] write_value;
   logic [31:0] register_value;
-  logic [1:0]  data_byte;
-
-  assign data_byte = position[1:0] ^ 2'd2;
 
   always_comb begin
     case (ring_in)
@@ -102,8 +99,14 @@ module fde_ring_node (
             byte_out[5:0] = ring_in[5:0] - 6'd1;
           end
         end
-      end else if (for_node && read_packet && position >= 3'd2 && position <= 3'd5) begin
-        byte_out = read_value[8 * data_byte +: 8];
+      end else if (for_node && read_packet) begin
+        case (position)
+          3'd2:    byte_out = read_value[7:0];
+          3'd3:    byte_out = read_value[15:8];
+          3'd4:    byte_out = read_value[23:16];
+          3'd5:    byte_out = read_value[31:24];
+          default: byte_out = ring_in;
+        endcase
       end
     end
   end
@@ -135,8 +138,14 @@ module fde_ring_node (
       address    <= ring_in;
       read_value <= register_value;
     end
-    if (ring_in_frame && position >= 3'd2 && position <= 3'd5) begin
-      write_value[8 * data_byte +: 8] <= ring_in;
+    if (ring_in_frame) begin
+      case (position)
+        3'd2:    write_value[7:0]   <= ring_in;
+        3'd3:    write_value[15:8]  <= ring_in;
+        3'd4:    write_value[23:16] <= ring_in;
+        3'd5:    write_value[31:24] <= ring_in;
+        default: write_value        <= write_value;
+      endcase
     end
   end
 

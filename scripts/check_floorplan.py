@@ -117,7 +117,7 @@ def trace_chains(path, design):
             if cell == "PIN" or out == "QN":
                 return driver[net]
             master = design["components"][cell]["master"]
-            if not master.startswith(("BUF", "INV")):
+            if not master.startswith(("BUF", "INV", "CKINV", "HB")):
                 return None
             net = inputs.get((cell, "A"))
         return None

@@ -30,6 +30,10 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+[[mutants.keep]]
+module = "fde_clock_gate"
+reason = "the kit's clock-gate cell holds its enable in a latch while the clock is high, which a plain reading of the cell loses"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
