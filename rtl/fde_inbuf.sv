@@ -175,9 +175,16 @@ module fde_inbuf (
     end
   end
 
+  // lanes by case, because a computed part-select base becomes a negative
+  // shift in the mutant check's netlist, which the simulator gets wrong
   always_ff @(posedge clk) begin
     if (accept) begin
-      pack[16 * seq[1:0] +: 16] <= {pin_q, pin_i};
+      case (seq[1:0])
+        2'd0: pack[15:0]  <= {pin_q, pin_i};
+        2'd1: pack[31:16] <= {pin_q, pin_i};
+        2'd2: pack[47:32] <= {pin_q, pin_i};
+        2'd3: pack[63:48] <= {pin_q, pin_i};
+      endcase
     end
   end
 
