@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Each row is one layout run of the whole block at SS in ``func`` with 5% OCV
+and 27 ps of setup uncertainty. Slack before the clock tree is with ideal
+clocks. The records beside this file describe the runs that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - before ``d0e0997``
+     - global placement
+     - +11.3
+     - 0
+     - +6.5 (ideal clock, no repair)
+     - not routed
+     - not routed
+     - 9,678 synthesized
+     - :doc:`placement`
+   * - 2
+     - ``9028d9e``
+     - global placement, scan flush
+     - +72.7
+     - 0
+     - not reported
+     - not routed
+     - not routed
+     - 9,599 synthesized
+     - :doc:`scan_flush`
