@@ -96,9 +96,10 @@ the plan added R10 to R13. No requirement was eased.
      - Open clock gates in scan shift fed shifted data to the two-port
        macros' enables and addresses.
      - Every macro wrapper holds its enables low while ``scan_en`` is high.
-     - An assertion in each macro wrapper. The chain flush on the routed
-       netlist with the project's macro models runs with the scan chains
-       (not run yet).
+     - An assertion in each macro wrapper. The chain flush simulation
+       (``make scan-sim``) shifts all 16 chains of the placed netlist with
+       the project's macro models and checks that no macro enable rises in
+       any shift cycle.
    * - R10
      - high
      - With paths of 0.5 at delay 0 and 1.0 at delay 20, the inverse
