@@ -1,10 +1,13 @@
 include = "signoff/fde.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/fde/final"
+
 [files]
 synth = "build/fde/synth/fde.v"
-def = "build/fde/final/fde.def"
-gds = "build/fde/final/fde.gds"
+def = "$layout/fde.def"
+gds = "$layout/fde.gds"
 
 [[mode]]
 name = "func"
