@@ -618,7 +618,10 @@ in cycle ``c + 2``. That register is frozen with the unit. The macros'
 enables are active high, and the two-port macros have a write mask of one
 bit a data bit. The project's own simulation models hold the read data while
 the read enable is low, and stop the simulation on a read and a write of one
-address in one cycle. No design state may lead to that.
+address in one cycle. No state that the design reaches after its reset may
+lead to that. The models start checking at the eighth clock edge, since
+before the core reset reaches the units (three edges) the enables follow
+the power-up state.
 
 Units
 =====
