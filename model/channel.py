@@ -164,6 +164,36 @@ def decision_payload(rng, train_blocks, count):
     return chips
 
 
+def saturating_payload(rng, train_blocks, count):
+    # every fourth chip follows a period of 16, which gathers the imaginary parts of bins
+    # 16 + 64t and of their mirrors into one pair of the inverse transform's stage 6
+    chips = rng.choice([-1, 1], count)
+    position = (preamble_samples(train_blocks) + np.arange(count)) % 16
+    chips[position == 4] = -1
+    chips[position == 12] = 1
+    return chips
+
+
+def stepped(period, taps, noise, train_blocks, packets, seed, payloads, preamble_gain):
+    # the receiver's gain rises at the first payload sample, so the weights from training
+    # are too large by 1 / preamble_gain until the updates catch up
+    quiet = {delay: preamble_gain * gain for delay, gain in taps.items()}
+    before = build(period, quiet, noise, train_blocks, packets, np.random.default_rng(seed), payloads)
+    after = build(period, taps, noise, train_blocks, packets, np.random.default_rng(seed), payloads)
+    cut = after.syncs[0] + preamble_samples(train_blocks)
+    return Signal(after.chips, after.syncs, before.samples[:cut] + after.samples[cut:], taps)
+
+
+class SteppedCase(Case):
+    def __init__(self, name, train_log2, mu_shift, taps, noise, packets, seed, payloads, preamble_gain):
+        self.name = name
+        self.period = preamble()
+        self.reference = reference(self.period)
+        self.signal = stepped(self.period, taps, noise, 1 << train_log2, packets, seed, payloads, preamble_gain)
+        self.ctrl = control(train_log2, mu_shift, main_path(taps))
+        self.n0 = noise_floor(noise)
+
+
 def cases():
     rng = np.random.default_rng(11)
     return {
@@ -177,4 +207,6 @@ def cases():
         'decisions': Case('decisions', 1, 1, MULTIPATH, 1.0, [(30, 8)], 8,
                           [decision_payload(rng, 2, 192 * 30)]),
         'short': Case('short', 0, 0, SHORT_PATHS, 1.0, [(8, 8)], 9),
+        'saturation': SteppedCase('saturation', 0, 4, MULTIPATH, 1.0, [(9, 8)], 10,
+                                  [saturating_payload(np.random.default_rng(12), 1, 192 * 9)], 0.375),
     }

@@ -204,7 +204,13 @@ module fde_tb;
   int feed_pause_index = -1;
   int feed_pause_left = 0;
   longint feed_accumulator = 0;
+  longint feed_rate = RATE_NUM;
+  int feed_gap [int];
   int sample_cycle [0:FEED_MAX-1];
+
+  // sequence numbers of the input buffer, counted from the first sync after a core reset
+  bit sequence_on = 1'b0;
+  int sequence_count = 0;
 
   // core reset
   bit rst_n_command = 1'b0;
@@ -366,10 +372,16 @@ module fde_tb;
       feed_accumulator = 0;
       valid = 1'b1;
     end else if (feed_active || filler_active) begin
-      if (feed_active && feed_pause_left > 0 && feed_index == feed_pause_index) begin
+      if (feed_active && feed_gap.exists(feed_index) && feed_index > 0) begin
+        // a gap gives the sample exactly that many cycles after the one before
+        if (cycle - sample_cycle[feed_index - 1] >= feed_gap[feed_index]) begin
+          feed_accumulator = 0;
+          valid = 1'b1;
+        end
+      end else if (feed_active && feed_pause_left > 0 && feed_index == feed_pause_index) begin
         feed_pause_left--;
       end else begin
-        feed_accumulator += RATE_NUM;
+        feed_accumulator += feed_rate;
         if (feed_accumulator >= RATE_DEN) begin
           feed_accumulator -= RATE_DEN;
           valid = 1'b1;
@@ -395,6 +407,13 @@ module fde_tb;
       smp_sync = 1'b0;
       smp_q = 8'(rand32());
       smp_i = 8'(rand32());
+    end
+    if (!rst_n_command) begin
+      sequence_on = 1'b0;
+      sequence_count = 0;
+    end else if (smp_valid) begin
+      sequence_on = sequence_on | smp_sync;
+      if (sequence_on) sequence_count++;
     end
   endfunction
 
@@ -776,8 +795,34 @@ module fde_tb;
     end_checks(need_pairs);
   endtask
 
+  // train1 at line rate, then at two thirds of it with a gap of 255 to 259 cycles after
+  // the last sample of each of blocks 3 to 7, so that the block reads its last word from
+  // the packing register while the sample after the gap arrives
+  task automatic test_train1();
+    run_case("train1", READY_HIGH, 1'b0);
+
+    // filler samples join the old packet and give the sync a sequence number divisible
+    // by four, so that the last sample of each block ends a word
+    if (!sequence_on) fail("bench: no packet before the gaps");
+    filler_active = 1'b1;
+    while ((sequence_count + case_first_sync) % 4 != 0) @(posedge clk);
+    filler_active = 1'b0;
+
+    feed_rate = RATE_DEN * 2 / 3;
+    for (int block = 3; block <= 7; block++) feed_gap[case_first_sync + 192 * block + 256] = 252 + block;
+    phase_begin(1, 1'b1);
+    feed_begin(1);
+    phase_wait("train1 with gaps after blocks 3 to 7");
+    feed_rate = RATE_NUM;
+    feed_gap.delete();
+    end_checks(1'b0);
+  endtask
+
+  bit read_sent = 1'b0;
+
   // core reset inside a ready-low run, with a reference read held over it
   task automatic test_core_reset();
+    int low_cycle;
     int high_cycle;
     int stall_cycle;
     int polls;
@@ -789,20 +834,28 @@ module fde_tb;
     feed_begin(1);
     wait_soft(192 + 60);
     monitor_checks(1'b0);
-    ring_write(REG_REF_ADDR, 32'h33);
 
-    stall_room(180);
+    // bin 4 has the address of CTRL as its number, and its read stays the ring's command
+    // from before the reset until after the next sync, with the last REF_WDATA (whose
+    // mu_shift field differs from this case's) as data
+    ring_write(REG_REF_ADDR, 32'h04);
+    stall_room(200);
     ready_mode = READY_LOW;
     stall_cycle = cycle + 1;
     busy_until = 1.0e30;
+    low_cycle = 0;
     high_cycle = 0;
+    read_sent = 1'b0;
     fork
       begin
-        wait_cycles(30);
-        rst_n_command = 1'b0;
-        wait_cycles(150);
+        wait_cycles(200);
         ready_mode = READY_HIGH;
-        wait_cycles(150);
+      end
+      begin
+        wait (read_sent);
+        rst_n_command = 1'b0;
+        low_cycle = cycle + 1;
+        wait_cycles(300);
         // a core reset keeps the configuration copy, so the packet synced
         // in the first cycle after it runs with the ring's settings
         load_case("short");
@@ -810,7 +863,7 @@ module fde_tb;
         clear_epoch();
         feed_active = 1'b0;
         filler_active = 1'b1;
-        feed_index = 0;
+        feed_index = case_first_sync;
         feed_total = case_sample_count;
         rst_n_command = 1'b1;
         high_cycle = cycle + 1;
@@ -822,10 +875,14 @@ module fde_tb;
         ready_mode = READY_RANDOM;
       end
       begin
+        // the frozen core cannot make the read, and the ring issues it within one
+        // handshake of five ring cycles
         ring_write(REG_REF_CTRL, 32'h1);
+        repeat (10) @(negedge ring_clk);
+        read_sent = 1'b1;
         ring_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID during core reset");
         ref_wait("reference read held over a core reset", polls);
-        ring_expect(REG_REF_RDATA, 32'hffff_ffff, programmed_ref[8'h33], "reference read held over a core reset");
+        ring_expect(REG_REF_RDATA, 32'hffff_ffff, programmed_ref[8'h04], "reference read held over a core reset");
         ring_expect(REG_MON_TRACK, 32'hfff, 32'h0, "MON_TRACK after core reset");
         ring_expect(REG_MON_BLOCK, 32'hfff, 32'h0, "MON_BLOCK after core reset");
         ring_expect(REG_STATUS, 32'h7, 32'h0, "STATUS after core reset");
@@ -833,8 +890,9 @@ module fde_tb;
     join
     busy_until = 0.0;
     $display("core reset from cycle %0d to %0d, soft_ready low from cycle %0d", core_reset_low_cycle, core_reset_high_cycle, stall_cycle);
-    if (core_reset_low_cycle != stall_cycle + 30 || core_reset_high_cycle != high_cycle)
+    if (core_reset_low_cycle != low_cycle || core_reset_high_cycle != high_cycle)
       fail("bench: core reset not where it was placed");
+    if (low_cycle + 2 > stall_cycle + 200) fail("bench: core reset after the end of the stall");
 
     // ring access in traffic after the reset
     wait_cycles(700);
@@ -1176,7 +1234,7 @@ module fde_tb;
     bench_start();
     case (test_name)
       "workload": run_case("workload", READY_RANDOM, 1'b1);
-      "train1": run_case("train1", READY_HIGH, 1'b0);
+      "train1": test_train1();
       "train2": run_case("train2", READY_RANDOM, 1'b0);
       "train8": run_case("train8", READY_GREEDY, 1'b0);
       "train16": run_case("train16", READY_RANDOM, 1'b0);
@@ -1186,7 +1244,10 @@ module fde_tb;
       "window": test_window();
       "ring": test_ring();
       "maindelay": run_case("maindelay", READY_RANDOM, 1'b0);
-      "decisions": run_case("decisions", READY_RANDOM, 1'b0);
+      "decisions": begin
+        run_case("decisions", READY_RANDOM, 1'b0);
+        run_case("saturation", READY_RANDOM, 1'b0);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -11,7 +11,8 @@ import fde_model
 from fde_model import (BITREV, POINTS, Equalizer, fft_forward, fft_forward_x, fft_inverse, fft_tracking, lms_step,
                        reciprocal, rotate_preamble, train_step, weight_calc)
 
-CASE_NAMES = ['workload', 'train1', 'train2', 'train8', 'train16', 'sync', 'maindelay', 'decisions', 'short']
+CASE_NAMES = ['workload', 'train1', 'train2', 'train8', 'train16', 'sync', 'maindelay', 'decisions', 'short',
+              'saturation']
 
 
 def complex_of(values):
@@ -278,6 +279,49 @@ def test_case_coverage():
         if trace['phase'] == 'lms':
             codes.update((trace['tracking'][:128] - trace['tracking'][128:]).tolist())
     assert codes == {-2, 0, 2}
+
+
+def stage6_difference_q(weighted):
+    # the inverse transform's stages 8 and 7 and the twiddle before stage 6, then the
+    # halved difference of stage 6 in Q before saturation
+    rhu, sat = fde_model.rhu, fde_model.sat
+    data_i = weighted[:, 0].astype(np.int64)
+    data_q = weighted[:, 1].astype(np.int64)
+    for stage in (8, 7):
+        span = POINTS >> stage
+        top = fde_model.TOP[span]
+        halve = 1 if stage % 2 == 0 else 0
+        a_i, a_q, b_i, b_q = data_i[top], data_q[top], data_i[top + span], data_q[top + span]
+        sum_i, sum_q = sat(rhu(a_i + b_i, halve), 12), sat(rhu(a_q + b_q, halve), 12)
+        diff_i, diff_q = sat(rhu(a_i - b_i, halve), 12), sat(rhu(a_q - b_q, halve), 12)
+        if halve:
+            turn = (top & (2 * span)) != 0
+            diff_i, diff_q = np.where(turn, -diff_q, diff_i), np.where(turn, diff_i, diff_q)
+        data_i[top], data_q[top], data_i[top + span], data_q[top + span] = sum_i, sum_q, diff_i, diff_q
+    data_i, data_q = fde_model.rotate(data_i, data_q, 16, fde_model.TWIDDLE_INVERSE, None, None)
+    top = fde_model.TOP[4]
+    return rhu(data_q[top] - data_q[top + 4], 1)
+
+
+def test_stage6_difference():
+    weighted = np.zeros((POINTS, 2), dtype=np.int64)
+    weighted[8:12, 1] = 2047
+    weighted[12:16, 1] = -2048
+    difference = stage6_difference_q(weighted)
+    pair = list(fde_model.TOP[4]).index(8)
+    assert difference[pair] == 2048
+    assert np.abs(np.delete(difference, pair)).max() < 2048
+
+
+def test_saturation_case():
+    # a gain step after training and a patterned payload saturate the difference of
+    # stage 6 in Q in several payload blocks, while every chip is still decided right
+    case = channel.cases()['saturation']
+    soft, traces = Equalizer().run(case.ctrl, case.n0, case.reference, case.signal.samples)
+    saturated = [t['k'] for t in traces if t['soft'] and stage6_difference_q(t['Z']).max() > 2047]
+    assert len(saturated) >= 3
+    counts = channel.errors(case.signal, traces)
+    assert counts['total'] == 6 * 192 and counts['decision'] == 0
 
 
 if __name__ == '__main__':
