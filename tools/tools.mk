@@ -31,3 +31,13 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(
 # every tool of the flow is on the path
 tool-check:
 	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing: $$tool"; exit 1; }; done
+
+# KLayout technology whose LEF files count from a folder: $(call run_klayout_tech,LYT,FOLDER,LEFS)
+run_klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(1) --reference-dir $(2) --lef-files $(3)
+
+# GDS from a DEF and the cells' layouts, cells kept as instances; the
+# memories have no layout and stay empty: $(call run_stream,DEF,GDS,LYT,LOG)
+run_stream = GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fde -rd in_def=$(1) -rd in_files="$(CELL_GDS)" \
+	-rd seal_file= -rd out_file=$(2) -rd tech_file=$(3) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1 \
+	|| { tail -30 $(4); exit 1; }
