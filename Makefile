@@ -4,6 +4,7 @@ SDC_FILE = constraints/fde.sdc
 SETTINGS = flow/settings.tcl
 SUMS = $(BUILD_DIR)/sums
 LOGS = $(BUILD_DIR)/logs
+FINAL_DIR = $(BUILD_DIR)/final
 
 include tools/tools.mk
 include tools/sim.mk
@@ -13,7 +14,7 @@ export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
 .PHONY: synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
-  check model-test unit reset-sim bench
+  check model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -23,6 +24,14 @@ scan_swap: $(BUILD_DIR)/2_3_scan_swap.odb
 scan_stitch: $(BUILD_DIR)/3_1_scan_stitch.odb
 place: $(BUILD_DIR)/3_2_place.odb
 picture: $(BUILD_DIR)/fde_place.png
+cts: $(BUILD_DIR)/4_1_cts.odb
+route: $(BUILD_DIR)/5_1_route.odb
+eco: $(BUILD_DIR)/5_2_eco.odb
+final: $(FINAL_DIR)/fde.odb
+gds: $(FINAL_DIR)/fde.gds
+picture-routed: $(BUILD_DIR)/fde_routed.png
+summary: $(BUILD_DIR)/reports/summary.txt
+layout: gds summary
 
 # stages restart where a file changed in content: each stage depends on
 # content sums of its scripts and settings, which are rewritten only
@@ -37,7 +46,8 @@ $(SUMS)/rtl_files.txt: FORCE
 
 # one sum for each section of the settings, with the sections that every
 # stage reads
-settings_section = awk '/^\# (platform|database|floorplan|power grid|placement|scan)$$/ { section = $$2 } \
+settings_section = awk '/^\# (platform|database|floorplan|power grid|placement|scan|timing|clock tree|routing|eco|supply drop)$$/ \
+	{ section = $$2 } \
 	section == "$(1)" || section == "platform" || section == "database"' $(SETTINGS)
 
 $(SUMS)/settings_%.sha256: $(SETTINGS)
@@ -71,6 +81,89 @@ $(BUILD_DIR)/3_2_place.odb: $(BUILD_DIR)/3_1_scan_stitch.odb $(call sums,flow/pl
 $(BUILD_DIR)/fde_place.png: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/picture.tcl)
 	$(call run_picture,flow/picture.tcl,$(LOGS)/picture.log)
 	convert $(BUILD_DIR)/fde_place_full.png -resize 800x -colors 64 $@
+
+# clock tree, routing and the ECO round, each with timing at every
+# corner and mode in reports/STAGE_*
+TIMING_SETTINGS = $(SUMS)/settings_timing.sha256
+
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/cts.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+    $(SUMS)/settings_clock.sha256
+	$(call run_pnr,flow/cts.tcl,$(LOGS)/4_1_cts.log)
+
+$(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_1_cts.odb $(call sums,flow/route.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+    $(SUMS)/settings_routing.sha256
+	$(call run_pnr,flow/route.tcl,$(LOGS)/5_1_route.log)
+
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_1_route.odb $(call sums,flow/eco.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+    $(SUMS)/settings_routing.sha256 $(SUMS)/settings_eco.sha256
+	$(call run_pnr,flow/eco.tcl,$(LOGS)/5_2_eco.log)
+
+# the final database, DEF and netlist, the drop estimate, and the GDS
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FINAL_DIR)/fde.odb: $(BUILD_DIR)/5_2_eco.odb $(call sums,flow/final.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+    $(SUMS)/settings_routing.sha256 $(SUMS)/settings_supply.sha256
+	@mkdir -p $(FINAL_DIR)
+	$(call run_pnr,flow/final.tcl,$(LOGS)/6_final.log)
+
+$(FINAL_DIR)/fde.def $(FINAL_DIR)/fde.v: $(FINAL_DIR)/fde.odb ;
+
+# the technology file names the LEF files from the DEF's folder, or the
+# stream loses its vias
+$(FINAL_DIR)/fde.gds: $(FINAL_DIR)/fde.def
+	$(call run_klayout_tech,$(FINAL_DIR)/klayout.lyt,$(FINAL_DIR),$(LAYOUT_LEFS))
+	$(call run_stream,$<,$@,$(FINAL_DIR)/klayout.lyt,$(LOGS)/6_gds.log)
+
+$(BUILD_DIR)/fde_routed.png: $(FINAL_DIR)/fde.def $(call sums,flow/picture_routed.tcl)
+	$(call run_picture,flow/picture_routed.tcl,$(LOGS)/picture_routed.log)
+	convert $(BUILD_DIR)/fde_routed_full.png -resize 800x -colors 64 $@
+
+# one line a stage, from the stages' figures
+STAGES = 3_2_place 4_1_cts 5_1_global_route 5_1_route 5_2_eco_before 5_2_eco 6_final
+
+$(BUILD_DIR)/reports/summary.txt: $(FINAL_DIR)/fde.odb scripts/stage_summary.py
+	python3 scripts/stage_summary.py $(BUILD_DIR)/reports $(STAGES) > $@
+	@cat $@
+
+# skew of the core clock at every corner, macro clock pins included, and
+# the port registers' spread about the mean; SKEW_DB names another stage
+CLOCK_SKEW_LIMIT ?= 80
+PORT_SPREAD_LIMIT ?= 30
+SKEW_DB ?= $(FINAL_DIR)/fde.odb
+
+clock-skew: $(SKEW_DB)
+	@mkdir -p $(BUILD_DIR)/reports
+	CLOCK_SKEW_DB=$(SKEW_DB) CLOCK_SKEW_REPORT=$(BUILD_DIR)/reports/clock_skew.txt \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+	  $(call run_pnr,scripts/clock_skew.tcl,$(LOGS)/clock_skew.log)
+	@cat $(BUILD_DIR)/reports/clock_skew.txt
+
+# hand-off views: GDS, LEF, a Liberty view and SPEF for each corner, the
+# netlist and the constraints of each mode
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = slow typical fast
+
+handoff: $(HANDOFF_DIR)/fde.gds $(HANDOFF_DIR)/fde.v $(HANDOFF_DIR)/fde.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fde_$(corner).lib)
+
+$(HANDOFF_DIR)/fde.gds $(HANDOFF_DIR)/fde.v: $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/fde.lef: $(FINAL_DIR)/fde.odb $(call sums,flow/handoff.tcl $(SDC_FILE))
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff.log)
+
+# the views are timed without the ports' driving cells
+$(HANDOFF_DIR)/fde_views.sdc: $(SDC_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/fde_%.lib: $(FINAL_DIR)/fde.odb $(HANDOFF_DIR)/fde_views.sdc $(call sums,flow/handoff_timing.tcl)
+	HANDOFF_CORNER=$* $(call run_pnr,flow/handoff_timing.tcl,$(LOGS)/handoff_$*.log)
 
 # files that the placement and stitching stages write beside their database
 $(BUILD_DIR)/3_2_place.v $(BUILD_DIR)/3_2_place.def: $(BUILD_DIR)/3_2_place.odb ;

@@ -86,9 +86,15 @@ foreach {path plan_x edge pin_side} $macro_plan {
   if {$plan_x eq "east"} {
     set x [expr {$core_urx - $width}]
   } else {
-    set x [snap [expr {$core_llx + $plan_x * $scale}] $site_width]
+    set x [snap [expr {$core_llx + $plan_x * $scale}] $macro_step_x]
   }
-  set y [expr {$edge eq "north" ? $core_ury - $height : $core_lly}]
+  # the M4 pins lie on tracks only with the origin on the track pitch, so
+  # a memory stands up to one pitch off its core edge
+  if {$edge eq "north"} {
+    set y [expr {floor(($core_ury - $height) / $macro_pin_pitch + 1e-6) * $macro_pin_pitch}]
+  } else {
+    set y [expr {ceil($core_lly / $macro_pin_pitch - 1e-6) * $macro_pin_pitch}]
+  }
   # pins sit on the west edge in R0
   set orientation [expr {$pin_side eq "west" ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

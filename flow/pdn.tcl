@@ -14,7 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $riser_layer -width $riser_width -pitch $riser_pitch -offset $riser_offset
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch_m8 -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 -offset $strap_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # the deck wants 45 nm between V6 cuts, more than the builder leaves

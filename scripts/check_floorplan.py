@@ -210,15 +210,17 @@ def main():
         expected = "N" if pin_side == "west" else "FN"
         if orientation != expected:
             faults.append(f"{path}: orientation {orientation}, pins must face {pin_side} ({expected})")
-        if edge == "north" and abs(box[3] - core[3]) > 1e-3:
+        # flush up to one M4 pitch, which puts the pins on the tracks
+        pin_pitch = float(settings["macro_pin_pitch"])
+        if edge == "north" and not -1e-3 <= core[3] - box[3] < pin_pitch:
             faults.append(f"{path}: not flush with the north core edge")
-        if edge == "south" and abs(box[1] - core[1]) > 1e-3:
+        if edge == "south" and not -1e-3 <= box[1] - core[1] < pin_pitch:
             faults.append(f"{path}: not flush with the south core edge")
         if box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3:
             faults.append(f"{path}: outside the core")
         if plan_x != "east":
             region = next(region for region in PLAN_REGIONS if region[0] <= float(plan_x) < region[1])
-            slack = float(settings["site_width"])
+            slack = float(settings["macro_step_x"])
             if not (core[0] + region[0] * scale - slack <= x and box[2] <= core[0] + region[1] * scale + slack):
                 faults.append(f"{path}: x {x:.2f} to {box[2]:.2f} um leaves its region {region[0]} to {region[1]} um of the plan")
         elif abs(box[2] - core[2]) > 1e-3:

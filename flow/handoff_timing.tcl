@@ -1,0 +1,18 @@
+source flow/settings.tcl
+set corner $::env(HANDOFF_CORNER)
+set handoff_dir $build_dir/handoff
+
+# one corner alone, since with several loaded a view takes the slow
+# corner's clock-to-output; and no port driver, which write_timing_model
+# would add to every arc
+set sdc_file $handoff_dir/fde_views.sdc
+set ::clock_tree_built 1
+load_scenes $build_dir/final/fde.odb func $corner
+
+# one set of extraction rules serves every corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $handoff_dir/fde_$corner.spef
+read_spef $handoff_dir/fde_$corner.spef
+read_modes_again
+
+write_timing_model -scene func_$corner -library_name fde_$corner $handoff_dir/fde_$corner.lib
