@@ -1,6 +1,6 @@
 # tools of the flow: synthesis gatesyn, place and route laypnr, pictures
 # openroad, equivalence eqcheck
-THREADS ?= 6
+THREADS ?= 8
 export THREADS
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
