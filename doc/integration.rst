@@ -86,12 +86,32 @@ drives every output from a register.
 Power
 =====
 
-The supply straps are on M8 and M9. The static drop inside the block is
-held to 3% of the supply with 2 mW counted for each macro.
+The block's supply pins are its M9 straps (VDD and VSS, 3.2 um wide at a
+10 um pitch). The chip must feed them from power bumps at a pitch of 40 um
+or less for each supply, as the sign-off's drop analysis assumes. The
+static drop inside the block is held to 3% of the supply with 2 mW counted
+for each macro. The chip's own drop down to the bumps adds to it, so the
+chip's budget for the two levels together must allow for both.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the GDS, the LEF abstract, the Liberty timing views
-of each corner, the final netlist, the SPEF and the SDC of each mode under
-``build/fde/handoff``.
+``make handoff`` writes these under ``build/fde/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fde.gds``
+     - layout, the memories as empty cells
+   * - ``fde.lef``
+     - abstract with pins and obstructions
+   * - ``fde_slow.lib``, ``fde_typical.lib``, ``fde_fast.lib``
+     - timing views, each written in a session with its own corner only
+   * - ``fde.v``
+     - final netlist
+   * - ``fde_slow.spef``, ``fde_typical.spef``, ``fde_fast.spef``
+     - parasitics
+   * - ``fde_func.sdc``, ``fde_shift.sdc``
+     - constraints of each mode

@@ -685,6 +685,101 @@ gate wrapper (``fde_clock_gate``) enabled by ``run``. The two configuration
 sets are held in ``u_core_regs``, and a unit takes the set that the packet
 bit selects at a block's first value.
 
+Floorplan
+=========
+
+The block is a strip with its long edges against the front end (north) and
+the demodulator (south). The core is sized from the synthesized cell area
+at a starting utilization of 52%, with the macros counted in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized cell area
+     - 9,599 um2 (59,442 cells, 16,809 registers)
+   * - macro area (LEF sizes)
+     - 3,347 um2
+   * - core area, ``(9,599 + 3,347) / 0.52``
+     - 24,898 um2
+   * - core height, ``sqrt(24,898 / 4)`` in whole rows of 0.27 um
+     - 78.84 um (292 rows)
+   * - core width, four times the height
+     - 315.36 um
+   * - die, with 0.54 um above and below and 2.16 um at the ends
+     - 319.68 x 79.92 um
+
+The forward path runs west to east along the north half and the tracking
+path returns east to west along the south half. The macros sit against the
+north or south core edge, their pin edges (M4) facing their logic, with a
+halo of 1.08 um and a channel beside the pins for five hold buffers a pin.
+A 42 um tall macro would leave no room for a north macro above it (33.6 and
+28 um tall), so no 42 um macro shares an x range with a north macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Edge
+     - x (um)
+   * - ``u_inbuf/u_ram/u_macro``
+     - north
+     - 30.2 to 38.6
+   * - ``u_fwd_fft/u_delay128/u_ram/u_macro``
+     - north
+     - 47.1 to 55.4
+   * - ``u_spec_store/u_ram0/u_macro``, ``u_ram1``
+     - south
+     - 60.9 to 77.6, 85.5 to 102.3
+   * - ``u_estimator/u_ref_ram/u_macro``
+     - south
+     - 110.2 to 118.5
+   * - ``u_estimator/u_est_ram/u_macro``
+     - north
+     - 128.3 to 136.7
+   * - ``u_weight_banks/u_bank0/u_macro``, ``u_bank1``
+     - north
+     - 150.8 to 159.1, 173.2 to 181.6
+   * - ``u_inv_fft/u_delay128/u_ram/u_macro``
+     - north, east end
+     - 309.2 to 317.5
+
+The macros stand on a 0.432 um step in x and on the 0.048 um M4 pitch in y,
+so that every copy of a macro meets the routing tracks alike. The sample
+pins lie on the north edge above the input buffer, the soft-value and ready
+pins on the south edge near the slicer at the east end, and clocks, resets,
+ring and scan on the west edge. Signals route on M2 to M7 (M1 holds the cell
+pins). The supply straps are on M8 (1.6 um at 5.4 um pitch) and M9 (3.2 um
+at 10 um pitch). Narrow M7 risers (0.544 um at 2.5 um pitch) take the M1 and
+M2 rails up to M8, since the rails and the M8 straps run the same way, and
+M7 straps of the same width reach the macros' M4 supply pins.
+
+The static drop is held to 3% per rail with 2 mW counted for each macro.
+The chip feeds the block through its M9 straps from an area array of power
+bumps, each supply at a 40 um pitch and the two supplies offset by half a
+pitch, each bump landing on the nearest M9 strap of its net.
+
+Clocking
+========
+
+``clk`` enters at the west edge and is built as one balanced tree along
+the strip, with clock wires estimated on M5 and a skew bound of 40 ps given
+to the tree builder. The ring registers hang below the clock multiplexer in
+the same tree, so that in ``shift`` all registers share one balanced clock.
+The memories' clock pins stay on the tree, where each gets a leaf of the
+register tree. The registers on port paths (sample, ready, soft-value and
+ring registers) are part of the same balanced tree and must lie within
+30 ps of the mean arrival. The skew over every register and memory clock
+pin of the core domain must stay within 80 ps at every corner.
+
+The period leaves, at SS, about 835 ps for logic after 27 ps of
+uncertainty and the flops' overhead. Each pipeline stage of the data path
+holds at most one multiplier or one add with rounding and saturation. The
+freeze enable ``run`` comes from ``ready_q`` on the south edge and reaches
+the enables of about 760 clock gates and the memory enables within one
+period through its own buffer tree.
+
 Scan and test
 =============
 
