@@ -13,7 +13,13 @@ export BUILD_DIR RTL_FILES SDC_FILE
 export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
-.PHONY: synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
+# the routed block, the project's own checks on it, then the whole sign-off
+signoff: layout handoff
+	$(MAKE) clock-skew scan-sim SCAN_NETLIST=$(FINAL_DIR)/fde.v
+	$(MAKE) reset-sim slvt-share-final
+	signoff run signoff/fde.toml
+
+.PHONY: signoff synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
   check model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout
 .DELETE_ON_ERROR:
 
@@ -220,3 +226,6 @@ check: model-test reset-sim
 	$(MAKE) ci-flow
 	$(MAKE) scan-sim
 	signoff run signoff/fde.toml --early $(PLACED_DEF) --out build/signoff/early
+
+slvt-share-final: $(FINAL_DIR)/fde.odb
+	python3 scripts/slvt_share.py $(FINAL_DIR)/fde.def

@@ -40,3 +40,13 @@ something.
      - not routed
      - 9,599 synthesized
      - :doc:`scan_flush`
+   * - 3
+     - ``42e90ff``
+     - routed, ECO, GDS, whole sign-off
+     - +32.1
+     - 0
+     - +7.6 (FF)
+     - 17 edges at global route, none after
+     - 0
+     - 11,749 placed
+     - :doc:`first_signoff`

@@ -45,6 +45,10 @@ sources.VSS = [["M9", 34.16, 30.0], ["M9", 34.16, 70.0], ["M9", 74.16, 30.0], ["
 module = "fde_clock_gate"
 reason = "the kit's clock-gate cell holds its enable in a latch while the clock is high, which a plain reading of the cell loses"
 
+[[retimed]]
+registers = ["u_weight_calc.level_shift_s*", "u_weight_calc.exponent_s*"]
+reason = "synthesis joins the constant and equal bits of the weight calculator's shift and exponent pipelines, which the register check cannot pair; the flow's equivalence proof of the final netlist against the RTL covers them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
