@@ -73,3 +73,7 @@ About 5,800 hold buffers were added (4,011 at the clock tree, 1,051 at
 routing, 707 in the ECO), mostly on scan links from one flop's QN to the
 next one's SI that cross clock leaves. Reordering the chains by clock leaf
 after the tree would remove most of them; it was not tried.
+
+A second whole run on the same layout, with those registers listed and
+``--record``, ended ``SIGNOFF PASS fde: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` and wrote ``runs/signoff.csv``.
