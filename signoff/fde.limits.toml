@@ -66,3 +66,7 @@ max = 256
 [[goal]]                        # tracking latency, without stalls
 figure = "bench_max_track_latency_cycles"
 max = 1200
+
+[[goal]]                        # outline at 52% starting utilization, 4:1
+figure = "die_area_um2"
+max = 25600
