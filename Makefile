@@ -20,7 +20,7 @@ signoff: layout handoff
 	signoff run signoff/fde.toml
 
 .PHONY: signoff synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
-  check model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout
+  check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -220,12 +220,22 @@ reset-sim: $(SIM_DIR)/reset/reset.log
 bench:
 	signoff run signoff/fde.toml --only lock,design,bench --out build/signoff/bench
 
-# what continuous integration runs
-check: model-test reset-sim
-	signoff run signoff/fde.toml --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) ci-flow
-	$(MAKE) scan-sim
-	signoff run signoff/fde.toml --early $(PLACED_DEF) --out build/signoff/early
+# what continuous integration runs: every step, then the count of those
+# that passed and failed
+CHECK_STEPS = model-test reset-sim signoff-function ci-flow scan-sim early
+
+signoff-function:
+	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+check:
+	@passed=0; failed=0; failures=; \
+	for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
+	test $$failed -eq 0
 
 slvt-share-final: $(FINAL_DIR)/fde.odb
 	python3 scripts/slvt_share.py $(FINAL_DIR)/fde.def
