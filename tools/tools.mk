@@ -12,6 +12,11 @@ EQCHECK_VERSION = eqcheck --version
 run_synth = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) > $(1)/synth.log 2>&1 \
 	|| { tail -30 $(1)/synth.log; exit 1; }
 
+# the synthesis above with the units kept, or the units and the FFT stages,
+# and a table of cells by instance: $(call run_unit_sizes,OUT_DIR,units|stages)
+run_unit_sizes = gatesyn --run-record $(1)/run.json tools/unit_sizes.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
+	|| { tail -30 $(1)/synth.log; exit 1; }
+
 # synchronizer instances for scan stitching: $(call run_synchronizers,OUT_FILE,LOG)
 run_synchronizers = gatesyn tools/synchronizers.tcl $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
