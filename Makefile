@@ -20,7 +20,8 @@ signoff: layout handoff
 	signoff run signoff/fde.toml
 
 .PHONY: signoff synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
-  check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout
+  check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
+  unit-sizes
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -236,6 +237,16 @@ check:
 	done; \
 	echo "check: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
 	test $$failed -eq 0
+
+# cells, registers and area of each unit and of each FFT stage, from
+# synthesis with the hierarchy kept
+UNIT_SIZES_DIR = $(BUILD_DIR)/unit_sizes
+
+unit-sizes:
+	@mkdir -p $(UNIT_SIZES_DIR)/units $(UNIT_SIZES_DIR)/stages
+	$(call run_unit_sizes,$(UNIT_SIZES_DIR)/units,units)
+	$(call run_unit_sizes,$(UNIT_SIZES_DIR)/stages,stages)
+	@cat $(UNIT_SIZES_DIR)/units/unit_sizes.txt
 
 slvt-share-final: $(FINAL_DIR)/fde.odb
 	python3 scripts/slvt_share.py $(FINAL_DIR)/fde.def

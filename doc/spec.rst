@@ -710,6 +710,14 @@ at a starting utilization of 52%, with the macros counted in:
    * - die, with 0.54 um above and below and 2.16 um at the ends
      - 319.68 x 79.92 um
 
+The routed block holds 69,028 cells, a third more than the 52,000 placed
+cells first estimated, since synthesis gives 59,442 and the clock tree, hold
+and repair buffers add the rest. The three transforms hold two thirds of the
+synthesized cells and the estimator and weight calculator a quarter. A
+128-point transform would still need about 54,000 cells after synthesis and
+63,000 placed, so the transform length stays at 256. The run record *Size by
+unit and transform length* gives the split by unit and the derivation.
+
 The forward path runs west to east along the north half and the tracking
 path returns east to west along the south half. The macros sit against the
 north or south core edge, their pin edges (M4) facing their logic, with a

@@ -9,9 +9,10 @@ logic cells, and the difference is mostly registers: the circular delay
 lines of the three transforms (their read multiplexers cost about one cell
 per stored bit) and the 17 stages that carry the estimate through the
 weight calculator. ``FFT_LEN`` stays at 256. At 128 the transforms lose one
-stage each and the memories change shape, and the estimate from the unit
-counts (about 36,000 cells) lies further from 52,000 than 60,000 does; at
-512 the count grows further. Neither was synthesized.
+stage each and the memories change shape, but most register rings of the
+delay lines stay. The size record (:doc:`size`) derives from the unit counts
+about 54,100 synthesized and 62,900 placed cells at 128, still above 52,000,
+and about 71,700 and 83,300 at 512. Neither length was synthesized.
 
 The floorplan derives the core from that area: (9,678 + 3,347 um2 of
 macros) / 0.52 gives 25,049 um2, so 79.11 um (293 rows) by 316.44 um at
