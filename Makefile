@@ -21,7 +21,7 @@ signoff: layout handoff
 
 .PHONY: signoff synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
   check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
-  unit-sizes
+  unit-sizes pnr-script
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -250,3 +250,9 @@ unit-sizes:
 
 slvt-share-final: $(FINAL_DIR)/fde.odb
 	python3 scripts/slvt_share.py $(FINAL_DIR)/fde.def
+
+# one place-and-route script on the built databases, outside the stages;
+# the faults that the checks must catch are planted with it
+pnr-script:
+	@mkdir -p $(LOGS)
+	$(call run_pnr,$(SCRIPT),$(LOGS)/$(basename $(notdir $(SCRIPT))).log)
