@@ -15,7 +15,7 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
 # the routed block, the project's own checks on it, then the whole sign-off
 signoff: layout handoff
-	$(MAKE) clock-skew scan-sim SCAN_NETLIST=$(FINAL_DIR)/fde.v
+	$(MAKE) clock-skew scan-sim SCAN_NETLIST=$(FINAL_DIR)/fde.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_ordered.txt
 	$(MAKE) reset-sim slvt-share-final
 	signoff run signoff/fde.toml
 
@@ -83,7 +83,7 @@ $(BUILD_DIR)/3_1_scan_stitch.odb: $(BUILD_DIR)/2_3_scan_swap.odb $(call sums,flo
     $(SUMS)/settings_placement.sha256 $(SUMS)/settings_scan.sha256
 	$(call run_pnr,flow/scan_stitch.tcl,$(LOGS)/3_1_scan_stitch.log)
 
-$(BUILD_DIR)/3_2_place.odb: $(BUILD_DIR)/3_1_scan_stitch.odb $(call sums,flow/place.tcl $(SDC_FILE)) $(SUMS)/settings_placement.sha256
+$(BUILD_DIR)/3_2_place.odb: $(BUILD_DIR)/3_1_scan_stitch.odb $(call sums,flow/place.tcl flow/spares.tcl $(SDC_FILE)) $(SUMS)/settings_placement.sha256
 	$(call run_pnr,flow/place.tcl,$(LOGS)/3_2_place.log)
 
 $(BUILD_DIR)/fde_place.png: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/picture.tcl)
@@ -94,7 +94,7 @@ $(BUILD_DIR)/fde_place.png: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/picture.
 # corner and mode in reports/STAGE_*
 TIMING_SETTINGS = $(SUMS)/settings_timing.sha256
 
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/cts.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/cts.tcl flow/scan_order.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_clock.sha256
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/4_1_cts.log)
 
@@ -211,6 +211,7 @@ handoff-check:
 # files that the placement and stitching stages write beside their database
 $(BUILD_DIR)/3_2_place.v $(BUILD_DIR)/3_2_place.def: $(BUILD_DIR)/3_2_place.odb ;
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/3_1_scan_stitch.odb ;
+$(BUILD_DIR)/scan_chains_ordered.txt: $(BUILD_DIR)/4_1_cts.odb ;
 
 # checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/3_2_place.def

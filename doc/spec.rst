@@ -771,13 +771,31 @@ pitch, each bump landing on the nearest M9 strap of its net.
 Clocking
 ========
 
-``clk`` enters at the west edge and is built as one balanced tree along
-the strip, with clock wires estimated on M5 and a skew bound of 40 ps given
-to the tree builder. The ring registers hang below the clock multiplexer in
-the same tree, so that in ``shift`` all registers share one balanced clock.
-The memories' clock pins stay on the tree, where each gets a leaf of the
-register tree. The registers on port paths (sample, ready, soft-value and
-ring registers) are part of the same balanced tree and must lie within
+``clk`` enters at the west edge. A trunk of four buffers, placed by
+script on the core's centre line, carries it to the middle of the strip
+and splits it there: a feed buffer (``BUFx24``) at the pin drives the
+157 um to a buffer of the same size at the middle, which drives a tap
+(``BUFx16f``) at the middle of each half, 79 um to either side. The two
+taps lie alike about the middle, so the trunk is balanced by its shape and
+needs no tuning. Its nets are routed at twice the width and spacing. Each
+tap takes the clock pins of its half: clock gates, ungated registers, the
+memories and the clock multiplexer. The tree builder then makes only the
+local trees under the taps and behind the clock gates, with clock wires
+estimated on M5 and a skew bound of 40 ps, balanced over the whole clock.
+Each clock gate is placed at the centre of the registers that it drives
+before the trunk is built.
+
+A trunk from a pin at one end must first reach the middle, and that feed
+sets most of its delay. A deeper trunk, with four taps joined in pairs,
+added a buffer level and about 18 ps of insertion; a single buffer at the
+middle driving four to eight taps along a spine left 53 to 92 ps of skew
+between near and far taps, which the local trees did not take out. Every
+register pair shares the path up to the middle buffer, and registers of
+one half share it up to their tap, about half of the insertion at SS.
+
+The ring registers hang below the clock multiplexer in the same tree, so
+that in ``shift`` all registers share one balanced clock. The registers on
+port paths (sample, ready, soft-value and ring registers) must lie within
 30 ps of the mean arrival. The skew over every register and memory clock
 pin of the core domain must stay within 80 ps at every corner.
 
@@ -792,8 +810,34 @@ Scan and test
 =============
 
 Full scan uses the kit's ``SDFH`` flops in 16 chains balanced to within one
-flop, stitched by placement. Clock gates take ``scan_en`` on their test
-enable. In ``test_mode`` the ring domain is clocked by ``clk`` through the
-clock multiplexer wrapper. No chain ends on a synchronizer's first stage.
+flop, stitched by placement: each chain takes a slice of the strip and
+walks its columns. Once the clock tree stands, each chain is reordered
+within its slice so that the flops of one clock leaf follow one another,
+and most links then start and end on the same leaf buffer and need no
+hold buffer. The last flop of each chain keeps its place, since
+``scan_out`` and its buffer hang on its output. Clock gates take
+``scan_en`` on their test enable. In ``test_mode`` the ring domain is
+clocked by ``clk`` through the clock multiplexer wrapper. No chain ends on a synchronizer's first stage.
 The scan ports ``scan_in`` and ``scan_out`` are declared in the RTL, with
 ``scan_out`` tied low until the chains are stitched.
+
+Spare cells
+===========
+
+Spare cells serve later metal-only changes. A group holds two ``INVx2``,
+two ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and two
+``SDFHx1``, all LVT, with one ``TIELOx1`` that holds every input low. The
+kit has no multiplexer cell, so the ``AO22`` with one of the inverters
+serves as one. The outputs are left open, and the spare flops hang on
+``clk`` so that every register stays clocked. The spare flops stay out of
+the scan chains.
+
+The groups lie along the middle of each half of the strip, at a quarter
+and three quarters of the core height, twelve to a half at a pitch of
+26.3 um (the core length over twelve, the largest count with a pitch of at
+least 25 um). Any cell is then within about 13 um along the strip and
+20 um across of a group. A group that would fall inside a macro's halo
+moves towards the middle of the strip until it is clear. The 24 groups
+hold 288 cells. They are added after global placement and kept from
+repair by ``dont_touch``, except the flops, which the tree builder must be
+free to reach.

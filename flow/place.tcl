@@ -10,6 +10,9 @@ set_input_delay -clock clk -min 0 [get_ports scan_en]
 
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
+# spare cells, left out of the scan chains, which stand already
+source flow/spares.tcl
+
 estimate_parasitics -placement
 buffer_ports
 repair_design

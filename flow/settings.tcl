@@ -96,6 +96,15 @@ set supply_pin_layer M9
 # placement
 set place_density 0.62
 set place_seed 1
+# spare cells for metal-only changes: a group at this pitch along the
+# middle of each half of the strip, all LVT, inputs tied low. The kit has
+# no multiplexer, so an AO22 with one of the inverters serves as one.
+set spare_pitch 25.0
+set spare_cells {
+  INVx2_ASAP7_75t_L 2  BUFx4_ASAP7_75t_L 2  NAND2x1_ASAP7_75t_L 2  NOR2x1_ASAP7_75t_L 2
+  AO22x1_ASAP7_75t_L 1  SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
 
 # scan
 set scan_chains 16
@@ -284,6 +293,14 @@ proc report_stage {stage {more {}}} {
 # LVT buffers only, as for the flops
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# the trunk: a feed from the west pin to the middle of the strip, where
+# one buffer drives a tap at the middle of each half; the taps lie alike
+# about the middle, so the trunk is balanced by its shape
+set clock_taps 2
+set spine_branches 2
+set trunk_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set trunk_rule_width 2
 # times in ps
 set clock_max_skew 40
 set cts_setup_margin 10

@@ -125,7 +125,7 @@ def trace_chains(path, design):
     following = {}
     starts = {}
     for name, component in design["components"].items():
-        if not component["master"].startswith("SDFH"):
+        if not component["master"].startswith("SDFH") or name.startswith("spare_"):
             continue
         found = source(name, "SI")
         if found is None:
@@ -358,7 +358,8 @@ def main():
                 members.pop()
         lengths = [len(members) for members in chains.values()]
         wanted = int(settings["scan_chains"])
-        flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDFH"))
+        flops = sum(1 for name, component in design["components"].items()
+                    if component["master"].startswith("SDFH") and not name.startswith("spare_"))
         if sorted(chains) != list(range(wanted)):
             faults.append(f"scan chains {sorted(chains)} found, not 0 to {wanted - 1}")
         if lengths and max(lengths) - min(lengths) > 1:

@@ -6,7 +6,8 @@ import re
 import sys
 
 LINE = re.compile(r"^chain (\d+) length (\d+) first (\S+) last (\S+)$")
-SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s", re.M)
+# spare flops stand outside the chains
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(?!\\?spare_)\S", re.M)
 MACRO = re.compile(r"^\s*fake\w+\s", re.M)
 
 
