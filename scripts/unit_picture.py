@@ -15,7 +15,7 @@ PALETTE = [
     0xe6194b, 0x4363d8, 0x3cb44b, 0xf58231, 0x911eb4, 0x42d4f4, 0x9a6324, 0xf032e6,
     0x469990, 0xffe119, 0x800000, 0xbfef45, 0x808000, 0xfabed4, 0x000075, 0xdcbeff,
 ]
-TOP_COLOUR = 0x000000
+TOP_COLOUR = 0x5a5a5a
 FLOW_COLOUR = 0xc8c8c8
 INSET_LAYER = 99
 FRAME_LAYER = 100
@@ -23,7 +23,9 @@ FONT = "DejaVu-Sans-Condensed"
 
 TOP = "top level"
 FLOW = "flow"
-LEGEND_NAMES = {FLOW: "inserted by the flow (clock tree, hold, repair, ties, ports)"}
+SPARE = "spare"
+SPARE_COLOUR = 0x000000
+LEGEND_NAMES = {FLOW: "flow: clock tree, hold, repair", SPARE: "spare cells"}
 # names that synthesis gives the logic and clock gates it makes up
 SYNTHESIZED = re.compile(r"_\d+_|clockgate\$_\d+")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -238,7 +240,10 @@ def main():
     cells = [c for c in components.values() if c not in memories and c.source != "DIST"]
     members = collections.defaultdict(list)
     for component in cells:
-        members[FLOW if component.source == "TIMING" else component.label].append(component)
+        if component.name.startswith("spare_"):
+            members[SPARE].append(component)
+        else:
+            members[FLOW if component.source == "TIMING" else component.label].append(component)
     units = sorted((label for label in members if label.startswith("u_")), key=lambda label: -len(members[label]))
     units += sorted({memory.label for memory in memories} - set(units))
     if len(units) > len(PALETTE):
@@ -246,12 +251,13 @@ def main():
     colours = dict(zip(units, PALETTE))
     colours[TOP] = TOP_COLOUR
     colours[FLOW] = FLOW_COLOUR
+    colours[SPARE] = SPARE_COLOUR
 
     # legend from west to east, by the mean x of each unit's cells
     def centre(label):
         boxes = [c.box for c in members[label]] or [m.box for m in memories if m.label == label]
         return sum(box.center().x for box in boxes) / len(boxes)
-    legend = sorted(units, key=centre) + [TOP, FLOW]
+    legend = sorted(units, key=centre) + [TOP, SPARE, FLOW]
     number = {label: index + 1 for index, label in enumerate(legend)}
 
     layout = db.Layout()
