@@ -73,8 +73,12 @@ $(BUILD_DIR)/2_1_floorplan.odb: $(NETLIST) $(call sums,flow/floorplan.tcl $(SDC_
 	@mkdir -p $(LOGS)
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
-$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call sums,flow/pdn.tcl) $(SUMS)/settings_power.sha256
-	$(call run_pnr,flow/pdn.tcl,$(LOGS)/2_2_pdn.log)
+# the grid; PDN_SCRIPT=flow/pdn_stacks.tcl builds the grid on M8 and M9
+# alone, whose drop is over the limit
+PDN_SCRIPT ?= flow/pdn.tcl
+
+$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call sums,$(PDN_SCRIPT)) $(SUMS)/settings_power.sha256
+	$(call run_pnr,$(PDN_SCRIPT),$(LOGS)/2_2_pdn.log)
 
 $(BUILD_DIR)/2_3_scan_swap.odb: $(BUILD_DIR)/2_2_pdn.odb $(call sums,flow/scan_swap.tcl) $(SUMS)/settings_scan.sha256
 	$(call run_pnr,flow/scan_swap.tcl,$(LOGS)/2_3_scan_swap.log)

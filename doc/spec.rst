@@ -761,7 +761,12 @@ ring and scan on the west edge. Signals route on M2 to M7 (M1 holds the cell
 pins). The supply straps are on M8 (1.6 um at 5.4 um pitch) and M9 (3.2 um
 at 10 um pitch). Narrow M7 risers (0.544 um at 2.5 um pitch) take the M1 and
 M2 rails up to M8, since the rails and the M8 straps run the same way, and
-M7 straps of the same width reach the macros' M4 supply pins.
+M7 straps of the same width reach the macros' M4 supply pins. The risers
+take M7 from the signals against the layer plan above. A grid on M8 and M9
+alone, with via stacks from 0.75 um M9 straps at 2.5 um down to the rails,
+routed clean but held the drop only to 5.8% to 7.1% from 40 um bumps (run
+record *Power grid on M8 and M9*), so the risers stay until the chip's bump
+plan allows that grid.
 
 The static drop is held to 3% per rail with 2 mW counted for each macro.
 The chip feeds the block through its M9 straps from an area array of power
