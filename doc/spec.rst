@@ -764,7 +764,7 @@ M2 rails up to M8, since the rails and the M8 straps run the same way, and
 M7 straps of the same width reach the macros' M4 supply pins. The risers
 take M7 from the signals against the layer plan above. A grid on M8 and M9
 alone, with via stacks from 0.75 um M9 straps at 2.5 um down to the rails,
-routed clean but held the drop only to 5.8% to 7.1% from 40 um bumps (run
+routed clean but held the drop only to 5.7% to 7.1% from 40 um bumps (run
 record *Power grid on M8 and M9*), so the risers stay until the chip's bump
 plan allows that grid.
 
@@ -819,8 +819,8 @@ flop, stitched by placement: each chain takes a slice of the strip and
 walks its columns. Once the clock tree stands, each chain is reordered
 within its slice so that the flops of one clock leaf follow one another,
 and most links then start and end on the same leaf buffer and need no
-hold buffer. The last flop of each chain keeps its place, since
-``scan_out`` and its buffer hang on its output. Clock gates take
+hold buffer. The first and last flops of each chain keep their places,
+since the scan ports' timing and the ``scan_out`` buffer hang on them. Clock gates take
 ``scan_en`` on their test enable. In ``test_mode`` the ring domain is
 clocked by ``clk`` through the clock multiplexer wrapper. No chain ends on a synchronizer's first stage.
 The scan ports ``scan_in`` and ``scan_out`` are declared in the RTL, with

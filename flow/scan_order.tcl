@@ -62,12 +62,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # leaves in the order in which the chain first meets them; the last
-  # flop stays last, since the scan_out port and its buffers hang on it and
-  # may share its output with functional logic
+  # leaves in the order in which the chain first meets them; the end
+  # flops keep their places, since the scan ports' timing and the
+  # scan_out buffer, which may share the last flop's output with
+  # functional logic, hang on them
   set groups [dict create]
   set index 0
-  foreach inst [lrange $flops 0 end-1] {
+  foreach inst [lrange $flops 1 end-1] {
     set leaf [[[$inst findITerm CLK] getNet] getName]
     dict lappend groups $leaf [list $index $inst]
     incr index
@@ -79,8 +80,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend keyed [list $mean [lindex $member 0] [lindex $member 1]]
     }
   }
-  set ordered [lmap item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-  lappend ordered $tail
+  set ordered [list [lindex $flops 0] {*}[lmap item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }] $tail]
   if {[llength $ordered] != [llength $flops]} {
     error "scan_order: chain $chain lost flops"
   }
