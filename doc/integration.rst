@@ -47,12 +47,45 @@ After power-up the first packet must start at least 20 ring cycles after
 both resets have ended, since the core's copy of the configuration is
 loaded only by the ring.
 
+``clk`` enters on the west edge and reaches the registers through the
+block's own trunk and tree. The chip balances its clock to the block with
+these insertion delays, from the ``clk`` pin to the register and memory
+clock pins, with extracted wires (run 4, layout of commit ``0b916f9``,
+``make clock-skew``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - SS
+     - 301.3
+     - 321.6
+     - 342.3
+   * - TT
+     - 229.4
+     - 247.0
+     - 265.6
+   * - FF
+     - 187.7
+     - 204.2
+     - 220.8
+
+The port budgets below count from the mean.
+
 Test
 ====
 
 ``test_mode`` is 0 in functional operation. In test it is 1, the ring domain
 runs on ``clk``, and the 16 scan chains shift with ``scan_en`` high at up to
-100 MHz. ``scan_en`` must be low in functional operation.
+100 MHz (the ``shift`` mode's 10 ns period). ``scan_en`` must be low in
+functional operation. The chains run from ``scan_in[i]`` to
+``scan_out[i]``, 16,809 flops in chains of 1,050 to 1,051 (run 4), each
+inverting once a flop, since the scan flop has only an inverted output.
+Each chain flushed on the routed netlist (``make scan-sim``). The spare
+flops are not in any chain.
 
 Timing at the boundary
 ======================
@@ -88,10 +121,30 @@ Power
 
 The block's supply pins are its M9 straps (VDD and VSS, 3.2 um wide at a
 10 um pitch). The chip must feed them from power bumps at a pitch of 40 um
-or less for each supply, as the sign-off's drop analysis assumes. The
-static drop inside the block is held to 3% of the supply with 2 mW counted
-for each macro. The chip's own drop down to the bumps adds to it, so the
-chip's budget for the two levels together must allow for both.
+or less for each supply, the two arrays half a pitch apart, as the
+sign-off's drop analysis assumes with one feed point for each bump on the
+nearest M9 strap of its net. The pitch is an assumption of this block
+until the chip's bump plan confirms it.
+
+The 3% is the block's own share of the static drop: from the feed points
+on its M9 straps to the cells, at the workload's power with 2 mW counted
+for each macro. The chip's drop from its supply to the bumps (package,
+bumps and any redistribution) comes on top, so a chip budget of, for
+example, 5% leaves 2% for the levels above the block. The block's measured
+drop is in the sign-off record (run 4).
+
+Spare cells
+===========
+
+The block holds 24 groups of spare cells for metal-only changes, twelve
+along the middle of each half of the strip at a pitch of 26.3 um (run 4:
+288 cells, 37.8 um2). Each group has two ``INVx2``, two ``BUFx4``, two
+``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and two ``SDFHx1``, all LVT,
+and a ``TIELOx1`` that ties every input low. Their instances are named
+``spare_south_N_*`` and ``spare_north_N_*``. The outputs are open, the spare
+flops are clocked by ``clk`` with ``D``, ``SI`` and ``SE`` tied low, and
+none is in a scan chain. A change reconnects the inputs from the tie net
+to the new logic.
 
 Hand-off views
 ==============
@@ -183,24 +236,26 @@ the sign-off limits and configuration. It exits non-zero on any finding.
 Results
 -------
 
-The check reported no finding on the layout of run 3, which is the layout
-of commit ``3def962`` (no flow, constraint or RTL file has changed since
-``42e90ff``). It is to be repeated on the final layout. The LEF is
-319.68 x 79.92 um with 18 pins on the north edge and 11 on the south edge
-on M5, 56 on the west edge on M4, ``VDD`` on 31 and ``VSS`` on 32 M9
-straps of 3.2 um (no M8 shapes), and obstructions over the whole block on
-M1 to M9. Each Liberty view has the 85 signal pins, clocks ``clk`` and
-``ring_clk``, 46 inputs with setup and hold arcs and 35 outputs with
-clock-to-output arcs. ``scan_en`` and ``test_mode`` have no arcs, since
-``func`` holds them at 0. The GDS has the one top cell ``fde`` with an
-extent of 0 to 319.68 by 0 to 79.92 um, and the four memory cells above
-are its only empty cells.
+On the layout of run 4 (commit ``4c5f516``) the check reported no finding.
+On the layout before it, whose scan order had put a ring register at the
+head of chain 5, it found ``scan_in[5]`` with setup and hold arcs against
+``ring_clk``, and the scan order was corrected (run record *Clock trunk and
+scan order*). The LEF is 319.68 x 79.92 um with 18 pins on the north edge
+and 11 on the south edge on M5, 56 on the west edge on M4, ``VDD`` on 31
+and ``VSS`` on 32 M9 straps of 3.2 um (no M8 shapes), and obstructions
+over the whole block on M1 to M9. Each Liberty view has the 85 signal
+pins, clocks ``clk`` and ``ring_clk``, 46 inputs with setup and hold arcs
+and 35 outputs with clock-to-output arcs. ``scan_en`` and ``test_mode``
+have no arcs, since ``func`` holds them at 0. The GDS has the one top cell
+``fde`` with an extent of 0 to 319.68 by 0 to 79.92 um, and the four memory
+cells above are its only empty cells.
 
 Both constraint files read without a warning. ``fde_func.sdc`` creates
 ``clk`` at 888 ps and ``ring_clk`` at 10 ns, and ``fde_shift.sdc`` creates
 ``clk`` at 10 ns. With the hand-off netlist and SPEF, OpenSTA finds these
-worst slacks, which agree with the flow's own timing of the final layout
-to within 3.3 ps. The sign-off's own extraction gives +32.1 ps setup at SS.
+worst slacks; the flow's own timing of the final layout gives +21.3 ps
+setup at SS and +8.1 ps hold at FF, and the sign-off's own extraction the
+figures in its record.
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +264,11 @@ to within 3.3 ps. The sign-off's own extraction gives +32.1 ps setup at SS.
      - Setup SS / TT / FF (ps)
      - Hold SS / TT / FF (ps)
    * - ``func``
-     - +24.6 / +269.0 / +357.6
-     - +26.3 / +13.5 / +7.6
+     - +23.3 / +265.4 / +345.8
+     - +24.5 / +14.6 / +8.1
    * - ``shift``
-     - +5319.2 / +5507.5 / +5600.7
-     - +26.3 / +13.5 / +7.6
+     - +5317.3 / +5492.2 / +5589.9
+     - +24.5 / +14.6 / +8.1
 
 Port timing
 -----------
@@ -221,12 +276,12 @@ Port timing
 The budgets count from the mean clock arrival at the block's registers
 (`Timing at the boundary`_). In the Liberty view that reference is taken as
 the middle of the shortest and longest clock tree path at the clock pin's
-transition: 286.5 / 214.8 / 173.8 ps for ``clk`` and 170.8 / 126.4 / 101.0 ps
+transition: 325.9 / 251.6 / 208.4 ps for ``clk`` and 164.7 / 122.8 / 99.0 ps
 for ``ring_clk`` at SS / TT / FF. The flow puts the mean arrival of ``clk``
-at 295.0 ps at SS. The ports are driven and loaded as the sign-off limits
+at 328.4 ps at SS. The ports are driven and loaded as the sign-off limits
 give, with 27 ps of setup and 8 ps of hold uncertainty. Each figure is the
 worst slack of the group in ps, from the Liberty view and from the
-netlist with its SPEF and ``fde_func.sdc``.
+netlist with its SPEF and ``fde_func.sdc`` (run 4).
 
 .. list-table::
    :header-rows: 1
@@ -239,101 +294,101 @@ netlist with its SPEF and ``fde_func.sdc``.
    * - ``smp_*`` in
      - 310 ps
      - view
-     - 367.1 / 424.1 / 452.2
-     - 59.8 / 40.6 / 26.9
+     - 328.1 / 399.4 / 436.6
+     - 78.8 / 47.6 / 29.7
    * -
      -
      - netlist
-     - 333.3 / 398.0 / 430.9
-     - 51.2 / 35.6 / 23.6
+     - 301.1 / 383.9 / 426.5
+     - 56.9 / 27.1 / 10.7
    * - ``soft_ready`` in
      - 400 ps
      - view
-     - 303.4 / 354.5 / 378.8
-     - 58.5 / 34.7 / 24.7
+     - 271.9 / 330.5 / 360.1
+     - 81.4 / 54.4 / 40.5
    * -
      -
      - netlist
-     - 269.6 / 328.5 / 357.6
-     - 49.8 / 29.5 / 21.2
+     - 244.8 / 315.0 / 350.1
+     - 59.6 / 33.9 / 21.3
    * - ``soft_data``, ``soft_valid``, ``soft_first`` out
      - 355 ps
      - view
-     - 326.9 / 378.5 / 408.1
-     - 102.7 / 71.3 / 52.3
+     - 331.6 / 385.1 / 414.7
+     - 92.4 / 58.6 / 38.8
    * -
      -
      - netlist
-     - 337.8 / 387.4 / 415.9
-     - 91.6 / 61.8 / 44.1
+     - 334.0 / 382.3 / 410.0
+     - 92.9 / 63.3 / 45.3
    * - ``rst_n`` in
      - 300 ps
      - view
-     - 407.7 / 448.5 / 470.8
-     - 63.2 / 47.4 / 34.3
+     - 382.1 / 433.3 / 461.4
+     - 77.0 / 53.4 / 36.4
    * -
      -
      - netlist
-     - 373.8 / 422.4 / 449.6
-     - 54.6 / 42.4 / 30.9
+     - 355.0 / 417.8 / 451.4
+     - 55.2 / 32.9 / 17.3
    * - ``scan_in`` in
      - 300 ps
      - view
-     - 306.6 / 386.5 / 422.7
-     - 47.1 / 32.8 / 26.2
+     - 297.3 / 373.7 / 416.7
+     - 66.5 / 44.3 / 30.0
    * -
      -
      - netlist
-     - 273.4 / 362.1 / 405.6
-     - 38.4 / 27.7 / 22.8
+     - 272.6 / 360.8 / 406.5
+     - 43.1 / 22.1 / 10.9
    * - ``scan_out`` out
      - 300 ps
      - view
-     - 222.0 / 314.0 / 366.7
-     - 111.9 / 74.6 / 53.4
+     - 203.0 / 299.1 / 356.2
+     - 130.1 / 88.7 / 64.8
    * -
      -
      - netlist
-     - 225.3 / 317.3 / 369.8
-     - 100.2 / 64.9 / 44.9
+     - 195.8 / 288.8 / 345.8
+     - 128.8 / 91.7 / 70.0
    * - ``ring_in``, ``ring_in_frame`` in
      - 4.5 ns
      - view
-     - 4888.6 / 5057.1 / 5152.0
-     - 87.0 / 60.8 / 43.9
+     - 4864.7 / 5043.8 / 5143.9
+     - 89.2 / 63.4 / 47.2
    * -
      -
      - netlist
-     - 4884.4 / 5057.6 / 5152.7
-     - 73.5 / 51.0 / 36.1
+     - 4864.8 / 5043.7 / 5143.8
+     - 82.8 / 57.2 / 40.6
    * - ``ring_rst_n`` in
      - 4.5 ns
      - view
-     - 5294.8 / 5348.0 / 5376.5
-     - 105.0 / 69.1 / 49.6
+     - 5257.0 / 5321.6 / 5356.5
+     - 138.8 / 92.6 / 67.5
    * -
      -
      - netlist
-     - 5279.8 / 5337.7 / 5368.4
-     - 91.6 / 59.3 / 41.8
+     - 5242.1 / 5310.7 / 5347.6
+     - 126.8 / 84.1 / 60.9
    * - ``ring_out``, ``ring_out_frame`` out
      - 4.5 ns
      - view
-     - 5297.0 / 5351.2 / 5380.6
-     - 131.5 / 91.1 / 66.3
+     - 5261.4 / 5328.3 / 5366.3
+     - 147.4 / 101.7 / 74.0
    * -
      -
      - netlist
-     - 5294.1 / 5348.8 / 5378.8
-     - 128.6 / 89.0 / 64.9
+     - 5257.3 / 5325.8 / 5364.9
+     - 142.8 / 98.2 / 71.1
 
-The view is up to 34 ps more generous than the netlist at the ``clk``
-inputs, and up to 14 ps at hold. The reference explains part of the setup
-difference: the middle of the view's tree lies 8.5 ps below the flow's mean
-arrival at SS, and the netlist's constraints take the reference on a clock
-path derated by 5% (about 15 ps at SS). The rest, and the hold difference,
-were not traced. Every port keeps at least 222 ps of setup and 21 ps of
-hold slack in either reading.
+The view is up to 27 ps more generous than the netlist at the ``clk``
+inputs, and up to 23 ps at hold. Part of the setup difference is the
+reference: the netlist's constraints take it on a clock path derated by
+5% (about 16 ps at SS), while the middle of the view's tree lies 2.5 ps
+below the flow's mean arrival. The rest, and the hold difference, were not
+traced. Every port keeps at least 195 ps of setup and 10.7 ps of hold
+slack in either reading.
 
 Points for the chip
 -------------------

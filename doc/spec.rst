@@ -710,9 +710,10 @@ at a starting utilization of 52%, with the macros counted in:
    * - die, with 0.54 um above and below and 2.16 um at the ends
      - 319.68 x 79.92 um
 
-The routed block holds 69,028 cells, a third more than the 52,000 placed
-cells first estimated, since synthesis gives 59,442 and the clock tree, hold
-and repair buffers add the rest. The three transforms hold two thirds of the
+The routed block holds 66,104 cells besides its 288 spare cells, 27% more
+than the 52,000 placed cells first estimated, since synthesis gives 59,442
+and the clock tree, hold and repair buffers add the rest (2,669 of them
+hold buffers). The three transforms hold two thirds of the
 synthesized cells and the estimator and weight calculator a quarter. A
 128-point transform would still need about 54,000 cells after synthesis and
 63,000 placed, so the transform length stays at 256. The run record *Size by

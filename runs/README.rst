@@ -50,3 +50,18 @@ something.
      - 0
      - 11,749 placed
      - :doc:`first_signoff`
+   * - 4
+     - ``4c5f516``
+     - routed, ECO, GDS, whole sign-off
+     - +28.8
+     - 0
+     - +7.6 (FF)
+     - 28 edges at global route, none after
+     - 0
+     - 11,549 placed
+     - :doc:`clock_tree`, :doc:`second_signoff`
+
+Other records: :doc:`power_grid` (grid attempts on M8 and M9 alone),
+:doc:`size` (cells by unit and at other transform lengths),
+:doc:`worst_paths` (paths of run 4), :doc:`faults` (own checks on planted
+faults), :doc:`handoff_check` (the hand-off views read back).

@@ -6,9 +6,10 @@ Four of the block's own checks beside the sign-off command were run on
 copies of the project and its build, each with one fault planted, and on
 a clean copy, through the sign-off command's ``faults`` group. The
 faults are listed as ``[[fault]]`` entries in the sign-off configuration,
-and their plants are in ``tests/faults``. The build was that of run 3
-(routed layout, 69,028 placed cells), on the working tree of ``3def962``
-with these files added.
+and their plants are in ``tests/faults``. The faults were first run on the
+build of run 3 (69,028 placed cells, working tree of ``3def962``), and
+again on run 4 (66,392 placed cells, commit ``4c5f516``), whose figures
+the table gives where they differ.
 
 Each check runs on the built files without remaking them. The copy's
 timestamps may differ from the build's, so make gets ``-o`` with the
@@ -36,10 +37,10 @@ passed each one.
        synchronizer's first stage is its last flop, driving ``scan_out[4]``
      - ``FAIL: scan chain 4 ends on the synchronizer stage
        u_core_regs.u_req_sync.stage1_q``
-   * - ``buffers_on_slvt``
+   * - ``logic_on_slvt``
      - ``make slvt-share-final``
-     - every buffer and inverter outside the clock tree swapped to its
-       SLVT twin in the final DEF (17,416 cells)
+     - every logic cell outside the clock tree swapped to its SLVT twin
+       in the final DEF (42,117 cells on run 4)
      - ``FAIL: SLVT share above the limit``
    * - ``late_clock_pin``
      - ``make clock-skew``
@@ -54,12 +55,15 @@ passed each one.
      - ``RESET FAIL``
 
 The moved memory also left 1,292 cells under its keep-out, which the
-check reports as well. The SLVT share went from 10.1% to 35.3% against
-the 32% limit:
+check reports as well. The first plant of the SLVT check swapped only
+the buffers and inverters, which took run 3 from 10.1% to 35.3%. On run 4,
+with 3,000 fewer hold buffers, the same plant stayed under the limit, so
+the whole sign-off's faults check failed on it; the plant now swaps every
+logic cell, which takes run 4 from 7.7% to 71.1% against the 32% limit:
 
 .. code-block:: text
 
-   placed cells 69028 (L 44651, SL 24377); SLVT share 35.3%, limit 32%
+   placed cells 66392 (L 19164, SL 47228); SLVT share 71.1%, limit 32%
    FAIL: SLVT share above the limit
 
 The delayed register broke both limits of the clock check at the slow
@@ -84,14 +88,15 @@ from the end of reset and ``soft_valid`` once ready goes high:
    0 passed, 800 failed
    RESET FAIL
 
-The whole ``faults`` group passed, 5 of 5, in 56 s.
+The whole ``faults`` group passed, 5 of 5, in 56 s on run 3, and in 46 s
+on run 4 once the SLVT plant swapped every logic cell.
 
 Not covered
 ===========
 
 The SLVT fault was planted in the final DEF only. The placed-design
-target runs the same script, but the same swap there gives 30.2%, under
-the limit, and no stronger swap was tried on it. The delay cells of the
+target runs the same script on the placed DEF, where no fault was
+planted. The delay cells of the
 clock fault are placed on top of the register and have no wires, so the
 delay comes from the cells alone. The scan flush simulation is not among
 these faults; its failures on bad netlists are described in

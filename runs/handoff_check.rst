@@ -57,3 +57,10 @@ A shorter run on ``slow`` and ``func`` alone, with the GDS missing and the
 Liberty view cut off after 100,000 bytes, ended with ``FAIL files: none.gds
 missing`` and ``FAIL Liberty slow: unparsed: list index out of range`` and
 exit 1. No broken GDS, netlist or SPEF was tried.
+
+The check then found a real defect. On the layout with the first scan
+order by clock leaf, it reported ``scan_in[5]`` with setup and hold arcs
+against ``ring_clk`` in each Liberty view, and a setup miss of 679 ps
+against the ``clk`` budget: the order had put a ring register at the head
+of chain 5. Once each chain's first flop kept its place, the views of run 4
+(commit ``4c5f516``) gave no finding (``make handoff-check``, 4 threads).

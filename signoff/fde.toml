@@ -185,9 +185,9 @@ build = "python3 tests/faults/chain_end_on_synchronizer.py"
 command = "make -o build/fde/3_2_place.odb THREADS=4 check-floorplan"
 says = "ends on the synchronizer stage u_core_regs.u_req_sync.stage1_q"
 
-[[fault]]                       # every buffer and inverter outside the clock tree on SLVT
-name = "buffers_on_slvt"
-build = "python3 tests/faults/swap_to_slvt.py build/fde/final/fde.def --cells INV,BUF"
+[[fault]]                       # every logic cell outside the clock tree on SLVT
+name = "logic_on_slvt"
+build = "python3 tests/faults/swap_to_slvt.py build/fde/final/fde.def"
 command = "make -o build/fde/final/fde.odb THREADS=4 slvt-share-final"
 says = "FAIL: SLVT share above the limit"
 
