@@ -16,7 +16,7 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 # the routed block, the project's own checks on it, then the whole sign-off
 signoff: layout handoff
 	$(MAKE) clock-skew scan-sim SCAN_NETLIST=$(FINAL_DIR)/fde.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_ordered.txt
-	$(MAKE) reset-sim slvt-share-final
+	$(MAKE) reset-sim slvt-share-final handoff-check
 	signoff run signoff/fde.toml
 
 .PHONY: signoff synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
