@@ -6,7 +6,7 @@ The equalizer is a flat hard block with nine SRAM macros inside. It sits in
 the receiver strip with its north edge against the front end's digital
 section and its south edge against the demodulator. This page lists what the
 chip needs to provide and what it can rely on. Ports and registers are in
-:doc:`interface`, and the processing in :doc:`spec`.
+the interface description, and the processing in the specification.
 
 Conditions on the neighbours
 ============================

@@ -5,7 +5,7 @@ Frequency-domain equalizer: interface
 The equalizer has a sample input on its north edge, a soft-value output
 with back-pressure on its south edge, and clocks, resets, the register ring
 and scan on its west edge. Formats, latencies and the processing itself are
-in the specification (:doc:`spec`).
+in the specification.
 
 Ports
 =====

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Frequency-domain equalizer: specification
-=====================================
+==========================================
 
 The frequency-domain equalizer (``fde``) is one flat block of the UWB
 receiver. It takes 8-bit I/Q samples from the front end, cuts them into
@@ -13,7 +13,7 @@ channel after the preamble.
 This document fixes every format, rounding point, latency and rule that the
 bit-exact model (``model/fde_model.py``), the RTL and the testbench share.
 The ports and the ring registers are listed in the interface description
-(:doc:`interface`). The floorplan and clock structure are at the end.
+(interface description). The floorplan and clock structure are at the end.
 
 Clocks, modes and resets
 ========================
@@ -525,7 +525,7 @@ Ring node and crossings
 =======================
 
 The ring node runs on ``ring_clk``, passes every byte on with one cycle of
-delay, and serves the packets addressed to it (:doc:`interface`). Its
+delay, and serves the packets addressed to it (interface description). Its
 registers live in the ring domain. Requests to the core go through one
 four-phase handshake: the ring side holds a command (configuration update,
 reference write, reference read, status clear), an address and 32 data

@@ -29,7 +29,7 @@ something.
      - not routed
      - not routed
      - 9,678 synthesized
-     - :doc:`placement`
+     - *First placement*
    * - 2
      - ``9028d9e``
      - global placement, scan flush
@@ -39,7 +39,7 @@ something.
      - not routed
      - not routed
      - 9,599 synthesized
-     - :doc:`scan_flush`
+     - *Scan flush and clock-gate test enable*
    * - 3
      - ``42e90ff``
      - routed, ECO, GDS, whole sign-off
@@ -49,7 +49,7 @@ something.
      - 17 edges at global route, none after
      - 0
      - 11,749 placed
-     - :doc:`first_signoff`
+     - *First routed layout and sign-off*
    * - 4
      - ``4c5f516``
      - routed, ECO, GDS, whole sign-off
@@ -59,9 +59,9 @@ something.
      - 28 edges at global route, none after
      - 0
      - 11,549 placed
-     - :doc:`clock_tree`, :doc:`second_signoff`
+     - *Clock trunk and scan order*, *Sign-off of run 4*
 
-Other records: :doc:`power_grid` (grid attempts on M8 and M9 alone),
-:doc:`size` (cells by unit and at other transform lengths),
-:doc:`worst_paths` (paths of run 4), :doc:`faults` (own checks on planted
-faults), :doc:`handoff_check` (the hand-off views read back).
+Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
+alone), *Size by unit and transform length*, *Worst paths of the routed
+layout* (paths of run 4), *Own checks on planted faults* and *Hand-off
+read-back on a bad input*.

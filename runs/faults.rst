@@ -100,4 +100,4 @@ planted. The delay cells of the
 clock fault are placed on top of the register and have no wires, so the
 delay comes from the cells alone. The scan flush simulation is not among
 these faults; its failures on bad netlists are described in
-:doc:`scan_flush`.
+*Scan flush and clock-gate test enable*.

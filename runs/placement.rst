@@ -10,7 +10,7 @@ lines of the three transforms (their read multiplexers cost about one cell
 per stored bit) and the 17 stages that carry the estimate through the
 weight calculator. ``FFT_LEN`` stays at 256. At 128 the transforms lose one
 stage each and the memories change shape, but most register rings of the
-delay lines stay. The size record (:doc:`size`) derives from the unit counts
+delay lines stay. The size record (*Size by unit and transform length*) derives from the unit counts
 about 54,100 synthesized and 62,900 placed cells at 128, still above 52,000,
 and about 71,700 and 83,300 at 512. Neither length was synthesized.
 

@@ -3,7 +3,7 @@ Sign-off of run 4
 ===================================
 
 Run 4 is the layout of commit ``4c5f516``: the grid of run 3, the clock
-trunk and scan order of :doc:`clock_tree`, and the 24 spare-cell groups.
+trunk and scan order (run record *Clock trunk and scan order*), and the 24 spare-cell groups.
 The flow ran from the placement on at 8 threads, and the whole sign-off
 ran on it with ``--record`` (31 minutes, with other runs beside it).
 
@@ -33,7 +33,7 @@ that no longer failed: swapping the buffers and inverters to SLVT had
 taken run 3 over the 32% limit, but run 4 has 3,000 fewer hold buffers.
 The plant now swaps every logic cell outside the clock tree, and the
 ``faults`` group passed alone on the same layout, 5 of 5
-(:doc:`faults`). The figures of this run are recorded in ``signoff.csv``.
+(*Own checks on planted faults*). The figures of this run are recorded in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The plant now swaps every logic cell outside the clock tree, and the
 
 Setup at SS lost 3.3 ps: the worst path now runs inside the tracking FFT,
 where the launching flop is clocked 50 ps after the capturing one
-(:doc:`worst_paths`). The wire grew by 9%. The scan links, which now
+(*Worst paths of the routed layout*). The wire grew by 9%. The scan links, which now
 follow the clock leaves and no longer the shortest walk through each
 slice, are the likely cause; the wire of the scan links alone was not
 measured.

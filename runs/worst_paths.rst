@@ -83,7 +83,7 @@ uncertainty with the margin that hold repair keeps. The worst functional
 hold path to a D or memory pin is a two-cell path in the weight
 calculator, at +11.3 ps. With the chains ordered by clock leaf, no scan
 link is among the worst hold paths now; in run 3 they were, at +7.6 ps
-(:doc:`clock_tree`).
+(*Clock trunk and scan order*).
 
 Freeze enable
 =============
