@@ -84,3 +84,9 @@ where the launching flop is clocked 50 ps after the capturing one
 follow the clock leaves and no longer the shortest walk through each
 slice, are the likely cause; the wire of the scan links alone was not
 measured.
+
+A clean clone of commit ``e8cdf4d`` then rebuilt the layout with ``make
+signoff`` (36 minutes 32 seconds, flow at 8 threads) to the same final
+DEF byte for byte, and the whole sign-off on it passed with the mended
+plant: ``SIGNOFF PASS fde: 30 passed``, with every figure within the
+record.

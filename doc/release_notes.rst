@@ -1,0 +1,158 @@
+==========================
+Release notes, release 1.0
+==========================
+
+``fde`` is the frequency-domain equalizer of a UWB receiver's 802.15.4ab
+high-rate BPSK path: a flat block on ASAP7 with nine SRAM macros and a
+1.125 GHz core clock. It cuts 8-bit I/Q samples into overlapping
+256-sample blocks, transforms them, weights every bin by its MMSE weight,
+transforms back and slices 192 soft values per block, while a third
+transform carries the decisions back into the estimate that tracks the
+channel. The specification describes it, and the interface description
+gives its ports and registers.
+
+Release 1.0 is the layout of commit ``4c5f516`` (run 4). Later commits up
+to the tag change only documents, records and the project's own checks.
+Every figure below comes from that layout; the release sign-off ran on a
+rebuild of it from a clean clone (Release sign-off, below).
+
+Targets and results
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - core clock at SS, OCV 5%, 27 ps uncertainty
+     - 0.888 ns
+     - setup slack +28.8 ps (func), +5.33 ns (shift)
+     - sign-off, run 4
+   * - hold, both modes, every corner
+     - no violation
+     - +7.6 ps at FF
+     - sign-off, run 4
+   * - skew in the core domain, every corner
+     - 80 ps
+     - 41.6 ps at SS, 32.7 ps at FF
+     - ``make clock-skew``, run 4
+   * - port registers from the mean clock arrival
+     - 30 ps
+     - 21.6 ps
+     - sign-off, run 4
+   * - throughput
+     - a block per 256 cycles
+     - 256 cycles
+     - sign-off bench
+   * - tracking latency
+     - at most 1,200 cycles
+     - 1,142 cycles
+     - sign-off bench
+   * - static drop per rail
+     - 3%
+     - 2.46% on the worse rail
+     - sign-off, run 4
+   * - SLVT share of placed cells
+     - at most 32%
+     - 7.7%
+     - ``make slvt-share-final``, run 4
+   * - die area at 52% starting utilization, 4:1
+     - at most 25,600 um2
+     - 25,549 um2 (319.68 x 79.92 um)
+     - sign-off goal, run 4
+   * - scan
+     - 16 balanced chains
+     - 16 chains of 1,050 to 1,051 flops, flushed on the routed netlist
+     - ``make scan-sim``, run 4
+   * - DRC, LVS, routing
+     - clean
+     - no marker outside the stock rules, LVS clean, no router violation
+     - sign-off, run 4
+   * - size
+     - about 52,000 placed cells
+     - 66,104 placed (63,435 without hold buffers), 59,442 synthesized
+     - run 4 (over the estimate, see below)
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - power also on M7 risers
+     - run 4 (open, see below)
+
+Power at TT on the sign-off workload is 88.3 mW, 64.6 mW of it in the
+memories (an estimate from their typical views) and 7.9 mW in the clock
+network. The clock reaches the registers 328.4 ps after the ``clk`` pin at
+SS and 210.1 ps at FF (mean, ``make clock-skew``). The block holds 24
+spare-cell groups for metal-only changes, 288 cells and 37.8 um2, apart
+from the figures above.
+
+What was checked
+================
+
+The project's sign-off command judges the block as a whole: the
+testbench, coverage (99.3% of lines, 98.9% of branches) and mutants
+(96.7% and 95.0% caught) on the RTL, gate simulation of the synthesized
+and final netlists, equivalence of the final netlist with the synthesized
+one and with the RTL, structure and clock-domain crossings, placement,
+grid, routing, DRC and LVS of the GDS, timing in both modes at SS, TT and
+FF with the layout's extracted parasitics, electrical limits, power and
+the static drop, the goals, the locked limits and the planted faults of
+the project's own checks.
+
+Beside it the project runs its own checks, each seen to fail once on a
+planted fault (run records *Own checks on planted faults* and *Scan
+flush and clock-gate test enable*): the floorplan and scan-end check of the placement, the SLVT
+share, the clock skew and port spread at three corners, the four-state
+reset simulation, the scan flush of every chain on the routed netlist, an
+equivalence proof of the placed netlist against the RTL, and the read-back
+of the hand-off views (``make handoff-check``). ``make check`` runs the
+model tests, the reset simulation, the functional sign-off with coverage
+and mutants, the flow through placement with its checks, the scan flush
+and the early sign-off, and is what continuous integration runs.
+
+Hand-off views
+==============
+
+``make handoff`` writes the GDS, the LEF, a Liberty view for each of SS,
+TT and FF, the SPEF of each corner, the final netlist and the SDC of each
+mode. They were read back on their own with the kit's files, and the
+integration notes give what was found and the port timing at each
+corner. The GDS holds the memories as empty cells: the chip must merge
+layouts of ``fakeregfile_128x64``, ``fakeregfile_64x64``,
+``fakeram_256x64`` and ``fakeram7_256x32``.
+
+Open items and estimates
+========================
+
+- The grid keeps M7 risers under the M8 and M9 straps. A grid on M8 and
+  M9 alone routed clean but dropped 5.7% to 7.1% from 40 um bumps (run
+  record *Power grid on M8 and M9*).
+- The drop analysis assumes power bumps at a 40 um pitch for each supply,
+  which the chip's bump plan must confirm. The 3% is the block's own
+  share, from its M9 straps down.
+- The memories have typical-only timing and power views, so their paths,
+  the power and the drop near them are estimates.
+- The block is 27% over the 52,000 placed cells first estimated, and a
+  128-point transform would still be over it (run record *Size by unit
+  and transform length*).
+- The clock trunk lengthened the insertion by 33 ps at SS, against half
+  the hold buffers (run record *Clock trunk and scan order*).
+- Two mutants survive with written reasons (run record *Mutants and
+  their survivors*).
+- The Liberty views time ``func`` only; in ``shift`` the chip times the
+  block from the netlist, the SPEF and the shift SDC.
+
+Release sign-off
+================
+
+A clean clone of commit ``e8cdf4d`` with an empty build folder ran ``make
+signoff``: synthesis, the layout to GDS, the hand-off views, the
+project's own checks (clock skew, scan flush, reset simulation, SLVT share,
+hand-off read-back) and the whole sign-off. It took 36 minutes 32 seconds
+with the flow at 8 threads (a CI run shared the machine for the first 11
+minutes), and ended with ``SIGNOFF PASS fde: 30
+passed``, the record check within 2% of every recorded figure. Its final
+DEF equals that of run 4 byte for byte. On that layout ``signoff run
+signoff/fde.toml --release`` gave ``SIGNOFF PASS fde: 30 passed`` in
+30 minutes 43 seconds, with nothing open. The commits after
+``e8cdf4d`` change documents only.
