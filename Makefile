@@ -54,7 +54,7 @@ $(SUMS)/rtl_files.txt: FORCE
 
 # one sum for each section of the settings, with the sections that every
 # stage reads
-settings_section = awk '/^\# (platform|database|floorplan|power grid|placement|scan|timing|clock tree|routing|eco|supply drop)$$/ \
+settings_section = awk '/^\# (platform|database|floorplan|power grid|placement|scan|timing|clock tree|routing|eco|supply drop|leakage recovery)$$/ \
 	{ section = $$2 } \
 	section == "$(1)" || section == "platform" || section == "database"' $(SETTINGS)
 

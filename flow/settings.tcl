@@ -332,3 +332,22 @@ set bump_pitch 40.0
 set first_bump {10.0 10.0}
 set macro_power 0.002
 set typical_supply 0.70
+
+# leakage recovery
+# the recovery swaps cells to RVT, so sessions on its layout read the RVT
+# libraries too (RVT_LIBS=1); release 1.0's stages never see them, to
+# avoid repair picking RVT cells
+set rvt_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set rvt_gds $platform/gds/asap7sc7p5t_28_R_220121a.gds
+if {[info exists ::env(RVT_LIBS)] && $::env(RVT_LIBS)} {
+  foreach corner {slow fast typical} {
+    set libs [set ${corner}_libs]
+    foreach lib $libs {
+      if {[string match *_LVT_* $lib]} {
+        lappend libs [string map {_LVT_ _RVT_} $lib]
+      }
+    }
+    set ${corner}_libs $libs
+  }
+  lappend cell_lefs $rvt_lef
+}
