@@ -36,3 +36,21 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_MODELS) $(SCAN_DIR)/netlist_cells
 	  --threads 2 --build-threads 2 > $(SCAN_DIR)/scan.log 2>&1; status=$$?; \
 	  grep -e '^chain *[0-9]* length' -e '^chain list' -e '^macro ' -e ' passed, ' -e 'error' -e '^FATAL' $(SCAN_DIR)/scan.log | head -60; \
 	  test $$status -eq 0 && grep -q '^SCAN PASS$$' $(SCAN_DIR)/scan.log
+
+# the reset check above on a netlist of the flow with the cell models; it
+# runs every time, since RESET_NETLIST may name a file older than the log
+RESET_NETLIST ?= $(FINAL_DIR)/fde.v
+RESET_NETLIST_DIR ?= $(SIM_DIR)/reset_netlist
+
+.PHONY: reset-sim-netlist
+
+$(RESET_NETLIST_DIR)/netlist_cells.v: $(KIT_CELLS) scripts/netlist_sim_cells.sh
+	scripts/netlist_sim_cells.sh $(KIT_CELLS) $@
+
+reset-sim-netlist: $(RESET_NETLIST) $(SIM_MODELS) $(RESET_NETLIST_DIR)/netlist_cells.v tests/reset/fde_reset_tb.sv
+	printf '%s\n' +define+NETLIST $(RESET_NETLIST) $(SIM_MODELS) $(RESET_NETLIST_DIR)/netlist_cells.v \
+	  tests/reset/fde_reset_tb.sv > $(RESET_NETLIST_DIR)/files.f
+	poppy sim -f $(RESET_NETLIST_DIR)/files.f --top fde_reset_tb -nospecify --seed 1 --threads 2 --build-threads 2 \
+	  > $(RESET_NETLIST_DIR)/reset.log 2>&1; status=$$?; \
+	  grep -i 'error' $(RESET_NETLIST_DIR)/reset.log | head -10; grep -e ' passed, ' -e '^RESET ' $(RESET_NETLIST_DIR)/reset.log; \
+	  test $$status -eq 0 && grep -q '^RESET PASS$$' $(RESET_NETLIST_DIR)/reset.log
