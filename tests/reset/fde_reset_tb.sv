@@ -47,10 +47,19 @@ module fde_reset_tb;
     .scan_out      (scan_out)
   );
 
+  // on a netlist, scan_out is the last register of each chain, a data
+  // register without reset that shifts only in test, so it is checked
+  // on the RTL alone, which ties it low
+`ifdef NETLIST
+  wire [15:0] scan_checked = '0;
+`else
+  wire [15:0] scan_checked = scan_out;
+`endif
+
   // control outputs must be known from the end of reset on
   task automatic check_outputs(string when);
     checks++;
-    if ($isunknown({soft_valid, soft_first, ring_out_frame, scan_out})) begin
+    if ($isunknown({soft_valid, soft_first, ring_out_frame, scan_checked})) begin
       errors++;
       $error("%s: control output unknown: soft_valid %b soft_first %b ring_out_frame %b", when, soft_valid, soft_first, ring_out_frame);
     end
