@@ -13,15 +13,22 @@ export BUILD_DIR RTL_FILES SDC_FILE
 export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
-# the routed block, the project's own checks on it, then the whole sign-off
-signoff: layout handoff
+# release 1.0's routed block, the leakage recovery on it, the project's
+# own checks on the recovery's layout, then its whole sign-off
+signoff: eco-layout eco-handoff
+	$(MAKE) eco-checks reset-sim eco-handoff-check
+	signoff run signoff/fde_eco.toml
+
+# release 1.0 alone, with its own checks and sign-off
+signoff-1.0: layout handoff
 	$(MAKE) clock-skew scan-sim SCAN_NETLIST=$(FINAL_DIR)/fde.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_ordered.txt
 	$(MAKE) reset-sim slvt-share-final handoff-check
 	signoff run signoff/fde.toml
 
-.PHONY: signoff synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
+.PHONY: signoff signoff-1.0 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
   check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
-  unit-sizes pnr-script paths picture-units handoff-check
+  unit-sizes pnr-script paths picture-units handoff-check leakage-report \
+  eco-layout eco-handoff eco-handoff-check eco-checks eco-clock-skew slvt-share-eco
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -180,37 +187,68 @@ paths: $(FINAL_DIR)/fde.odb
 	mv $(PATHS_FILE).tmp $(PATHS_FILE)
 	@cat $(PATHS_FILE)
 
+# leakage of a layout by flavour and kind of cell at TT and SS, one
+# corner a session; the RVT libraries are read too, so that a layout
+# with RVT cells can be reported
+LEAKAGE_DB ?= $(FINAL_DIR)/fde.odb
+LEAKAGE_SPEF_DIR ?= $(BUILD_DIR)/handoff
+LEAKAGE_DIR ?= $(BUILD_DIR)/reports/leakage
+LEAKAGE_CORNERS = typical slow
+
+leakage-report:
+	@mkdir -p $(LEAKAGE_DIR)
+	@rm -f $(LEAKAGE_DIR)/summary.txt $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE_DIR)/leakage_$(corner).tsv)
+	@for corner in $(LEAKAGE_CORNERS); do \
+	  echo "leakage at $$corner"; \
+	  RVT_LIBS=1 LEAKAGE_DB=$(LEAKAGE_DB) LEAKAGE_CORNER=$$corner LEAKAGE_SPEF=$(LEAKAGE_SPEF_DIR)/fde_$$corner.spef \
+	    LEAKAGE_OUT=$(LEAKAGE_DIR)/leakage_$$corner.tsv \
+	    $(call run_pnr,scripts/leakage_report.tcl,$(LEAKAGE_DIR)/leakage_$$corner.log) || exit 1; \
+	done
+	python3 scripts/leakage_summary.py $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE_DIR)/leakage_$(corner).tsv) \
+	  > $(LEAKAGE_DIR)/summary.txt.tmp
+	mv $(LEAKAGE_DIR)/summary.txt.tmp $(LEAKAGE_DIR)/summary.txt
+	@cat $(LEAKAGE_DIR)/summary.txt
+
 # hand-off views: GDS, LEF, a Liberty view and SPEF for each corner, the
-# netlist and the constraints of each mode
+# netlist and the constraints of each mode, for release 1.0's layout and
+# for that of the leakage recovery: $(call handoff_rules,BUILD,ENV)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typical fast
+handoff_files = $(1)/handoff/fde.gds $(1)/handoff/fde.v $(1)/handoff/fde.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/fde_$(corner).lib)
 
-handoff: $(HANDOFF_DIR)/fde.gds $(HANDOFF_DIR)/fde.v $(HANDOFF_DIR)/fde.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fde_$(corner).lib)
+define handoff_rules
+$(1)/handoff/fde.gds $(1)/handoff/fde.v: $(1)/handoff/%: $(1)/final/%
+	@mkdir -p $(1)/handoff
+	cp $$< $$@
 
-$(HANDOFF_DIR)/fde.gds $(HANDOFF_DIR)/fde.v: $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/fde.lef: $(FINAL_DIR)/fde.odb $(call sums,flow/handoff.tcl $(SDC_FILE))
-	@mkdir -p $(HANDOFF_DIR)
-	$(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff.log)
+$(1)/handoff/fde.lef: $(1)/final/fde.odb $(call sums,flow/handoff.tcl $(SDC_FILE))
+	@mkdir -p $(1)/handoff $(1)/logs
+	$(2) BUILD_DIR=$(1) $(call run_pnr,flow/handoff.tcl,$(1)/logs/handoff.log)
 
 # the views are timed without the ports' driving cells
-$(HANDOFF_DIR)/fde_views.sdc: $(SDC_FILE)
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^ *set_driving_cell' $< > $@
+$(1)/handoff/fde_views.sdc: $(SDC_FILE)
+	@mkdir -p $(1)/handoff
+	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(HANDOFF_DIR)/fde_%.lib: $(FINAL_DIR)/fde.odb $(HANDOFF_DIR)/fde_views.sdc $(call sums,flow/handoff_timing.tcl)
-	HANDOFF_CORNER=$* $(call run_pnr,flow/handoff_timing.tcl,$(LOGS)/handoff_$*.log)
+$(1)/handoff/fde_%.lib: $(1)/final/fde.odb $(1)/handoff/fde_views.sdc $(call sums,flow/handoff_timing.tcl)
+	@mkdir -p $(1)/logs
+	$(2) BUILD_DIR=$(1) HANDOFF_CORNER=$$* $(call run_pnr,flow/handoff_timing.tcl,$(1)/logs/handoff_$$*.log)
+
+$(1)/handoff/fde_%.spef: $(1)/handoff/fde_%.lib ;
+endef
+
+handoff: $(call handoff_files,$(BUILD_DIR))
+$(eval $(call handoff_rules,$(BUILD_DIR),))
 
 # the hand-off folder read back alone, as the chip reads it, with the
 # kit's technology LEF and Liberty; HANDOFF_CHECK_FLAGS="--replace
 # lef=FILE" reads another file in place of a view
 HANDOFF_CHECK_FLAGS ?=
+HANDOFF_CHECK_WORK ?= $(BUILD_DIR)/handoff_check
 
 handoff-check:
-	python3 scripts/handoff_check.py --dir $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check --threads $(THREADS) \
+	python3 scripts/handoff_check.py --dir $(HANDOFF_DIR) --work $(HANDOFF_CHECK_WORK) --threads $(THREADS) \
 	  $(HANDOFF_CHECK_FLAGS)
 
 # files that the placement and stitching stages write beside their database
@@ -298,3 +336,71 @@ slvt-share-final: $(FINAL_DIR)/fde.odb
 pnr-script:
 	@mkdir -p $(LOGS)
 	$(call run_pnr,$(SCRIPT),$(LOGS)/$(basename $(notdir $(SCRIPT))).log)
+
+# leakage recovery: flavour swaps on release 1.0's routed database, in a
+# build folder of its own, then its GDS, hand-off views and checks
+ECO_DIR = $(BUILD_DIR)_eco
+ECO_FINAL = $(ECO_DIR)/final
+RVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+RVT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+eco-layout: $(ECO_FINAL)/fde.gds
+
+$(ECO_DIR)/cell_leakage.tsv: scripts/cell_leakage.py
+	@mkdir -p $(ECO_DIR)
+	python3 scripts/cell_leakage.py --platform $(PLATFORM_DIR) --out $@
+
+# the swaps, then setup and hold at SS and FF, one corner a session
+$(ECO_FINAL)/fde.odb: $(FINAL_DIR)/fde.odb $(HANDOFF_DIR)/fde_slow.spef $(HANDOFF_DIR)/fde_fast.spef \
+    $(ECO_DIR)/cell_leakage.tsv $(call sums,flow/leakage_eco.tcl flow/leakage_check.tcl $(SDC_FILE)) \
+    $(TIMING_SETTINGS) $(SUMS)/settings_leakage.sha256
+	@mkdir -p $(ECO_DIR)/logs
+	RVT_LIBS=1 ECO_DIR=$(ECO_DIR) $(call run_pnr,flow/leakage_eco.tcl,$(ECO_DIR)/logs/leakage_eco.log)
+	@cat $(ECO_DIR)/reports/leakage_eco_figures.txt
+	$(call leakage_check,$@,after)
+
+# timing of a layout in each mode at SS and FF: $(call leakage_check,DB,NAME)
+leakage_check = for mode in func shift; do for corner in slow fast; do \
+	  RVT_LIBS=1 CHECK_DB=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/fde_$$corner.spef \
+	    CHECK_OUT=$(ECO_DIR)/reports/check_$(2)_$${mode}_$$corner.txt \
+	    $(call run_pnr,flow/leakage_check.tcl,$(ECO_DIR)/logs/check_$(2)_$${mode}_$$corner.log) || exit 1; \
+	  cat $(ECO_DIR)/reports/check_$(2)_$${mode}_$$corner.txt; \
+	done; done
+
+$(ECO_FINAL)/fde.def $(ECO_FINAL)/fde.v: $(ECO_FINAL)/fde.odb ;
+
+$(ECO_FINAL)/fde.gds: LAYOUT_LEFS += $(RVT_LEF)
+$(ECO_FINAL)/fde.gds: CELL_GDS += $(RVT_GDS)
+$(ECO_FINAL)/fde.gds: $(ECO_FINAL)/fde.def
+	$(call run_klayout_tech,$(ECO_FINAL)/klayout.lyt,$(ECO_FINAL),$(LAYOUT_LEFS))
+	$(call run_stream,$<,$@,$(ECO_FINAL)/klayout.lyt,$(ECO_DIR)/logs/6_gds.log)
+
+eco-handoff: $(call handoff_files,$(ECO_DIR))
+$(eval $(call handoff_rules,$(ECO_DIR),RVT_LIBS=1))
+
+# the recovery's views read back as the chip reads them; its LEF must
+# equal release 1.0's but for the RVT implant obstructions that the
+# abstract gains with the RVT cells
+eco-handoff-check: eco-handoff $(HANDOFF_DIR)/fde.lef
+	python3 scripts/lef_compare.py $(HANDOFF_DIR)/fde.lef $(ECO_DIR)/handoff/fde.lef --ignore-layers RVTN RVTP
+	$(MAKE) handoff-check HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHECK_WORK=$(ECO_DIR)/handoff_check
+
+# skew, scan flush, reset, SLVT share and leakage on the recovery's layout
+eco-checks: eco-clock-skew slvt-share-eco $(ECO_FINAL)/fde.v $(BUILD_DIR)/scan_chains_ordered.txt
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/fde.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_ordered.txt \
+	  SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(ECO_FINAL)/fde.v RESET_NETLIST_DIR=$(ECO_DIR)/reset
+	$(call leakage_check,$(FINAL_DIR)/fde.odb,before)
+	$(MAKE) leakage-report LEAKAGE_DB=$(FINAL_DIR)/fde.odb LEAKAGE_DIR=$(ECO_DIR)/reports/leakage_before
+	$(MAKE) leakage-report LEAKAGE_DB=$(ECO_FINAL)/fde.odb LEAKAGE_SPEF_DIR=$(ECO_DIR)/handoff \
+	  LEAKAGE_DIR=$(ECO_DIR)/reports/leakage_after
+
+eco-clock-skew: $(ECO_FINAL)/fde.odb
+	@mkdir -p $(ECO_DIR)/reports
+	RVT_LIBS=1 CLOCK_SKEW_DB=$(ECO_FINAL)/fde.odb CLOCK_SKEW_REPORT=$(ECO_DIR)/reports/clock_skew.txt \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+	  $(call run_pnr,scripts/clock_skew.tcl,$(ECO_DIR)/logs/clock_skew.log)
+	@cat $(ECO_DIR)/reports/clock_skew.txt
+
+slvt-share-eco: $(ECO_FINAL)/fde.odb
+	python3 scripts/slvt_share.py $(ECO_FINAL)/fde.def

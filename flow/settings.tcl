@@ -351,3 +351,9 @@ if {[info exists ::env(RVT_LIBS)] && $::env(RVT_LIBS)} {
   }
   lappend cell_lefs $rvt_lef
 }
+# setup kept at SS against sign-off's extraction and timer (times in ps),
+# and the band near zero whose endpoints are counted
+set leakage_setup_margin 10.0
+set leakage_hold_margin 2.0
+set leakage_near_ps 20.0
+set leakage_chunk 2048

@@ -99,8 +99,9 @@ def read_die(path):
 def read_budgets(path):
     config = tomllib.loads(Path(path).read_text())
     sections = [config]
-    if "include" in config:
-        sections.append(tomllib.loads(Path(config["include"]).read_text()))
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        sections.append(tomllib.loads(Path(include).read_text()))
     ports, clocks = [], []
     for section in sections:
         ports += section.get("timing", {}).get("port", [])
@@ -271,7 +272,7 @@ def clean_environment(work):
 def kit_libraries(platform, corner):
     code = CORNER_CODES[corner]
     return [f"{platform}/lib/NLDM/asap7sc7p5t_{group}_{vt}_{code}_nldm_{date}.lib" + ("" if group == "SEQ" else ".gz")
-            for vt in ("LVT", "SLVT") for group, date in KIT_GROUPS.items()]
+            for vt in ("LVT", "SLVT", "RVT") for group, date in KIT_GROUPS.items()]
 
 
 def wrapper_netlist(block, ports):

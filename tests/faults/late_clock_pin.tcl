@@ -1,7 +1,8 @@
 # a hold fix put on a clock pin instead of the data pin: two delay cells
 # between the smp_valid register and its leaf clock net
 source flow/settings.tcl
-read_db $build_dir/final/fde.odb
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "$build_dir/final/fde.odb"}]
+read_db $database
 
 set block [ord::get_db_block]
 set register [$block findInst {u_inbuf.pin_valid$_DFF_P_}]
@@ -25,5 +26,5 @@ for {set index 1} {$index <= 2} {incr index} {
 }
 $clock_pin connect $net
 
-write_db $build_dir/final/fde.odb
+write_db $database
 puts "late_clock_pin: u_inbuf.pin_valid clocked through 2 cells of [$master getName]"

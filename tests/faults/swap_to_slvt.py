@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Swap the logic cells of a DEF to their SLVT twins, flops, clock gates and clock tree aside."""
+"""Swap the LVT and RVT logic cells of a DEF to their SLVT twins, flops, clock gates and clock tree aside."""
 
 import argparse
 import os
@@ -33,7 +33,7 @@ def main():
         swapped += 1
         return f"{match.group(1)}{base}_SL "
 
-    body = re.sub(r"^(\s*- (\S+) )(\S+)_L ", swap, section.group(1), flags=re.M)
+    body = re.sub(r"^(\s*- (\S+) )(\S+)_(?:L|R) ", swap, section.group(1), flags=re.M)
     text = text[:section.start(1)] + body + text[section.end(1):]
     open(args.def_file, "w").write(text)
     print(f"{swapped} logic cells swapped to SLVT in {args.def_file}")
