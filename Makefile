@@ -224,7 +224,8 @@ $(1)/handoff/fde.gds $(1)/handoff/fde.v: $(1)/handoff/%: $(1)/final/%
 
 $(1)/handoff/fde.lef: $(1)/final/fde.odb $(call sums,flow/handoff.tcl $(SDC_FILE))
 	@mkdir -p $(1)/handoff $(1)/logs
-	$(2) BUILD_DIR=$(1) $(call run_pnr,flow/handoff.tcl,$(1)/logs/handoff.log)
+	$(2) BUILD_DIR=$(1) HANDOFF_MODE=func $(call run_pnr,flow/handoff.tcl,$(1)/logs/handoff_func.log)
+	$(2) BUILD_DIR=$(1) HANDOFF_MODE=shift $(call run_pnr,flow/handoff.tcl,$(1)/logs/handoff_shift.log)
 
 # the views are timed without the ports' driving cells
 $(1)/handoff/fde_views.sdc: $(SDC_FILE)

@@ -480,7 +480,7 @@ def check_sdc_text(report, mode, text):
             report.fail(view, f"line {number}: {words[0]} is no SDC command")
 
 
-def check_sdc_session(report, mode, corner, output, clocks):
+def check_sdc_session(report, mode, corner, output, clocks, budgeted):
     view = f"SDC {mode} at {corner}"
     if "timing done" not in output:
         report.fail(view, "the session did not finish: " + (output.strip().splitlines() or ["no output"])[-1])
@@ -521,6 +521,10 @@ def check_sdc_session(report, mode, corner, output, clocks):
             report.fail(view, f"clock {clock} is not in the budgets")
     if slack and (slack[0] < 0 or slack[1] < 0):
         report.fail(view, f"negative slack: setup {slack[0]:.1f} ps, hold {slack[1]:.1f} ps")
+    if mode == "func" and slack:
+        for name in budgeted:
+            if ports.get(name, (None, None)) == (None, None):
+                report.fail(view, f"port {name} is not timed")
     return created, slack, ports
 
 
@@ -722,7 +726,7 @@ def main():
         for corner in sdc_corners:
             if f"sdc_{mode}_{corner}" in outputs:
                 sdc_results[(mode, corner)] = check_sdc_session(report, mode, corner, outputs[f"sdc_{mode}_{corner}"],
-                                                                clock_entries)
+                                                                clock_entries, budgets)
     if "gds" in outputs:
         check_gds(report, outputs["gds"], block, masters, memories, die)
 
