@@ -387,7 +387,8 @@ eco-handoff-check: eco-handoff $(HANDOFF_DIR)/fde.lef
 	$(MAKE) handoff-check HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHECK_WORK=$(ECO_DIR)/handoff_check
 
 # skew, scan flush, reset, SLVT share and leakage on the recovery's layout
-eco-checks: eco-clock-skew slvt-share-eco $(ECO_FINAL)/fde.v $(BUILD_DIR)/scan_chains_ordered.txt
+eco-checks: eco-clock-skew slvt-share-eco $(ECO_FINAL)/fde.v $(BUILD_DIR)/scan_chains_ordered.txt \
+    $(call handoff_files,$(BUILD_DIR)) $(call handoff_files,$(ECO_DIR))
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/fde.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_ordered.txt \
 	  SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(ECO_FINAL)/fde.v RESET_NETLIST_DIR=$(ECO_DIR)/reset
