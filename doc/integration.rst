@@ -139,8 +139,9 @@ Spare cells
 The block holds 24 groups of spare cells for metal-only changes, twelve
 along the middle of each half of the strip at a pitch of 26.3 um (run 4:
 288 cells, 37.8 um2). Each group has two ``INVx2``, two ``BUFx4``, two
-``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and two ``SDFHx1``, all LVT,
-and a ``TIELOx1`` that ties every input low. Their instances are named
+``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and two ``SDFHx1``, all LVT
+in release 1.0 and all RVT in release 1.1, and a ``TIELOx1`` that ties
+every input low. Their instances are named
 ``spare_south_N_*`` and ``spare_north_N_*``. The outputs are open, the spare
 flops are clocked by ``clk`` with ``D``, ``SI`` and ``SE`` tied low, and
 none is in a scan chain. A change reconnects the inputs from the tie net
@@ -192,6 +193,40 @@ layout.
    * - ``fakeram7_256x32``
      - 1
      - ``lef/fakeram7_256x32.lef``, ``lib/NLDM/fakeram7_256x32.lib``
+
+Release 1.1 (``make eco-handoff``) writes the same files under
+``build/fde_eco/handoff`` for the layout after the leakage recovery. Its
+netlist and GDS hold cells of three flavours, so the chip must read them
+with all three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Cells in release 1.1
+     - Liberty (``$FLOW_HOME/platforms/asap7/lib/NLDM``)
+     - Layout and abstract
+   * - RVT (``_R``)
+     - 37,777 (the spare cells included)
+     - ``asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*_nldm_*.lib.gz``,
+       ``asap7sc7p5t_SEQ_RVT_*_nldm_220123.lib``
+     - ``asap7sc7p5t_28_R_220121a.gds``, ``asap7sc7p5t_28_R_1x_220121a.lef``
+   * - LVT (``_L``)
+     - 26,849
+     - the same groups with ``LVT``
+     - ``asap7sc7p5t_28_L_220121a.gds``, ``asap7sc7p5t_28_L_1x_220121a.lef``
+   * - SLVT (``_SL``)
+     - 1,766
+     - the same groups with ``SLVT``
+     - ``asap7sc7p5t_28_SL_220121a.gds``, ``asap7sc7p5t_28_SL_1x_220121a.lef``
+
+The hand-off GDS already holds the cells' layouts of all three flavours;
+only the memories are left to merge. Fill, decap and tap cells stay LVT and
+SLVT. The abstract equals release 1.0's but for obstructions on the RVT
+implant layers (``RVTN``, ``RVTP``). The Liberty views of release 1.1
+replace those of release 1.0; since the cells on port paths kept their
+flavour, every port group's worst slack moved by 0.3 ps or less, and the
+insertion in the views by 0.3 ps or less, since no clock cell changed.
 
 Reading the views back
 ----------------------

@@ -1,6 +1,6 @@
-==========================
-Release notes, release 1.0
-==========================
+=============
+Release notes
+=============
 
 ``fde`` is the frequency-domain equalizer of a UWB receiver's 802.15.4ab
 high-rate BPSK path: a flat block on ASAP7 with nine SRAM macros and a
@@ -11,13 +11,180 @@ transform carries the decisions back into the estimate that tracks the
 channel. The specification describes it, and the interface description
 gives its ports and registers.
 
-Release 1.0 is the layout of commit ``4c5f516`` (run 4). Later commits up
-to the tag change only documents, records and the project's own checks.
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layout
+     - Sign-off configuration
+     - Status
+   * - 1.1
+     - ``fd45ffd``
+     - run 5, leakage recovery on run 4 (ECO stage of ``427015f``)
+     - ``signoff/fde_eco.toml``
+     - signed off
+   * - 1.0
+     - ``c5421bb``
+     - run 4, commit ``4c5f516``
+     - ``signoff/fde.toml``
+     - signed off
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed block after a leakage recovery, made
+as an ECO on its final database (run record *Leakage recovery on run 4
+(run 5)*). Cells were swapped between threshold-voltage flavours of the
+same footprint (SLVT, LVT, RVT) where setup slack at SS allowed, in order
+of leakage saved per ps, keeping 10 ps of setup in both modes. No cell was
+added, removed or moved and no wire changed: the sign-off's frozen check
+counts 40,260 cells resized and nothing else. The clock network, the
+cells on paths from and to the ports, and the cells whose RVT twin lacks
+arcs at FF kept their flavour; the 288 spare cells are RVT now.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.0
+     - Release 1.1
+     - Run
+   * - leakage of the cells at TT on the workload
+     - at most 71.5 uW (half of release 1.0's)
+     - 143.1 uW
+     - 62.7 uW
+     - sign-off goal, run 5
+   * - core clock at SS, OCV 5%, 27 ps uncertainty
+     - 0.888 ns
+     - +28.8 ps (func), +5.33 ns (shift)
+     - +13.8 ps (func), +5.09 ns (shift)
+     - sign-off, run 5
+   * - setup at TT and FF, func
+     - no violation
+     - +269.5 ps, +343.9 ps
+     - +256.5 ps, +344.0 ps
+     - sign-off, run 5
+   * - hold, both modes, SS / TT / FF
+     - no violation
+     - +24.7 / +13.6 / +7.6 ps
+     - +28.6 / +15.2 / +9.0 ps
+     - sign-off, run 5
+   * - skew in the core domain, every corner
+     - 80 ps
+     - 41.6 ps at SS, 32.7 ps at FF
+     - 41.7 ps at SS, 32.8 ps at FF
+     - ``make eco-clock-skew``, run 5
+   * - port registers from the mean clock arrival
+     - 30 ps
+     - 21.6 ps
+     - 21.6 ps
+     - sign-off, run 5
+   * - throughput, tracking latency
+     - 256 cycles, at most 1,200
+     - 256, 1,142
+     - 256, 1,142
+     - sign-off bench
+   * - static drop per rail
+     - 3%
+     - 2.46%
+     - 2.46%
+     - sign-off, run 5
+   * - SLVT share of placed cells
+     - at most 32%
+     - 7.7%
+     - 2.7%
+     - ``make slvt-share-eco``, run 5
+   * - die area
+     - at most 25,600 um2
+     - 25,549 um2
+     - 25,549 um2
+     - sign-off goal, run 5
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+     - sign-off, run 5
+
+Leakage by flavour
+------------------
+
+.. list-table:: Leakage of the cells at TT on the sign-off workload (uW)
+   :header-rows: 1
+
+   * - Flavour
+     - Release 1.0 cells
+     - Release 1.0
+     - Release 1.1 cells
+     - Release 1.1
+   * - LVT
+     - 61,281
+     - 97.7
+     - 26,849
+     - 39.3
+   * - SLVT
+     - 5,111
+     - 45.4
+     - 1,766
+     - 17.1
+   * - RVT
+     - 0
+     - 0
+     - 37,777
+     - 6.3
+   * - all cells
+     - 66,392
+     - 143.1
+     - 66,392
+     - 62.7
+
+At SS (100 C) the flow's power report, which averages the cells' states,
+gives 1,047 uW for the cells of release 1.0 and 488 uW for those of
+release 1.1. The nine memories add 1,160 uW at every corner, from
+typical views only, so that figure is an estimate. Power at TT on the
+workload fell from 88.26 mW to 87.75 mW; the dynamic part went from 86.96
+mW to 86.53 mW.
+
+Views and integration
+---------------------
+
+``make eco-handoff`` writes the views of release 1.1 under
+``build/fde_eco/handoff``. The netlist and GDS hold cells of all three
+flavours, so the chip reads the kit's RVT Liberty and abstracts as well
+as the LVT and SLVT ones; the integration notes list them. The abstract
+equals release 1.0's but for obstructions on the RVT implant layers, and
+``make eco-handoff-check`` found nothing in the views.
+
+Open items of release 1.1
+-------------------------
+
+- The 698 endpoints within 20 ps of zero at SS leave little slack to a
+  later change of the logic.
+- Cells on port paths, the clock network and the cells whose RVT twin
+  lacks arcs at FF kept their flavour; no swap back to a faster flavour
+  was tried.
+- The open items of release 1.0 below stand.
+
+Release sign-off
+----------------
+
+RELEASE_RUN
+
+Release 1.0
+===========
+
+Release 1.0 is the layout of commit ``4c5f516`` (run 4), released at
+commit ``c5421bb``; the commits between them change only documents,
+records and the project's own checks.
 Every figure below comes from that layout; the release sign-off ran on a
 rebuild of it from a clean clone (Release sign-off, below).
 
 Targets and results
-===================
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +254,7 @@ spare-cell groups for metal-only changes, 288 cells and 37.8 um2, apart
 from the figures above.
 
 What was checked
-================
+----------------
 
 The project's sign-off command judges the block as a whole: the
 testbench, coverage (99.3% of lines, 98.9% of branches) and mutants
@@ -111,7 +278,7 @@ and mutants, the flow through placement with its checks, the scan flush
 and the early sign-off, and is what continuous integration runs.
 
 Hand-off views
-==============
+--------------
 
 ``make handoff`` writes the GDS, the LEF, a Liberty view for each of SS,
 TT and FF, the SPEF of each corner, the final netlist and the SDC of each
@@ -122,7 +289,7 @@ layouts of ``fakeregfile_128x64``, ``fakeregfile_64x64``,
 ``fakeram_256x64`` and ``fakeram7_256x32``.
 
 Open items and estimates
-========================
+------------------------
 
 - The grid keeps M7 risers under the M8 and M9 straps. A grid on M8 and
   M9 alone routed clean but dropped 5.7% to 7.1% from 40 um bumps (run
@@ -143,7 +310,7 @@ Open items and estimates
   block from the netlist, the SPEF and the shift SDC.
 
 Release sign-off
-================
+----------------
 
 A clean clone of commit ``e8cdf4d`` with an empty build folder ran ``make
 signoff``: synthesis, the layout to GDS, the hand-off views, the

@@ -832,7 +832,8 @@ Spare cells
 
 Spare cells serve later metal-only changes. A group holds two ``INVx2``,
 two ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AO22x1`` and two
-``SDFHx1``, all LVT, with one ``TIELOx1`` that holds every input low. The
+``SDFHx1``, all LVT when placed and RVT after the leakage recovery, with
+one ``TIELOx1`` that holds every input low. The
 kit has no multiplexer cell, so the ``AO22`` with one of the inverters
 serves as one. The outputs are left open, and the spare flops hang on
 ``clk`` so that every register stays clocked. The spare flops stay out of

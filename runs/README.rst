@@ -60,6 +60,16 @@ something.
      - 0
      - 11,549 placed
      - *Clock trunk and scan order*, *Sign-off of run 4*
+   * - 5
+     - ``427015f``
+     - flavour swaps on run 4, GDS, whole sign-off
+     - +13.8
+     - 0
+     - +9.0 (FF)
+     - none (no wire changed)
+     - 0
+     - 11,549 placed
+     - *Leakage recovery on run 4 (run 5)*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed

@@ -14,3 +14,18 @@ fde,setup_slack_ns,0.028803
 fde,synth_cells,59442
 fde,timed_endpoints,88163
 fde,wire_length_um,332856
+fde_eco,bench_block_cycles,256
+fde_eco,bench_track_latency_cycles,1142
+fde_eco,cell_area_um2,11549
+fde_eco,core_area_um2,24863
+fde_eco,die_area_um2,25548.8
+fde_eco,excepted_endpoints,342
+fde_eco,exceptions,8
+fde_eco,hold_slack_ns,0.009038
+fde_eco,max_delays_ns,0.888
+fde_eco,period_ns,0.888
+fde_eco,power_mw,87.7499
+fde_eco,setup_slack_ns,0.013766
+fde_eco,synth_cells,59442
+fde_eco,timed_endpoints,88163
+fde_eco,wire_length_um,332856
