@@ -20,7 +20,7 @@ gives its ports and registers.
      - Sign-off configuration
      - Status
    * - 1.1
-     - ``fd45ffd``
+     - ``5cdc471``
      - run 5, leakage recovery on run 4 (ECO stage of ``427015f``)
      - ``signoff/fde_eco.toml``
      - signed off
@@ -172,7 +172,28 @@ Open items of release 1.1
 Release sign-off
 ----------------
 
-RELEASE_RUN
+A clean clone of commit ``fd45ffd`` with an empty build folder, brought
+to ``5cdc471`` (documents and the sign-off record only) while its flow
+ran, ran ``make signoff`` with the flow at 8 threads:
+synthesis, release 1.0's layout to GDS (its DEF equal to run 4's byte for
+byte), the leakage recovery (its DEF equal to run 5's byte for byte), both
+releases' hand-off views, the project's own checks on release 1.1 (clock
+skew, SLVT share, scan flush, reset simulation of the netlist, timing in
+one session a mode and corner, leakage reports, hand-off read-back) and the
+whole sign-off of ``signoff/fde_eco.toml``. It took 1 hour 12 minutes 11 seconds (the
+sign-off about 40 minutes of it), sharing the machine with the release
+sign-off below and a CI run, and ended with ``SIGNOFF PASS fde_eco: 30
+passed``, the record check within 2% of all 17 recorded figures; the lock
+check had nothing to compare in a clone outside the project's folder.
+
+On the layout of run 5, ``signoff run signoff/fde_eco.toml --release``
+gave ``SIGNOFF PASS fde_eco: 31 passed``, the record check within 2% of
+all 17 recorded figures and nothing open, in 48 minutes 43 seconds while
+the clean clone's flow and a CI run shared the machine. An earlier clean
+clone of ``427015f`` had rebuilt both layouts byte for byte and stopped
+at the leakage report, whose SPEF of release 1.0 the stage had not yet
+asked for; ``fd45ffd`` mends that. The commits after ``5cdc471`` change
+documents only.
 
 Release 1.0
 ===========

@@ -256,7 +256,12 @@ Weaknesses and what was not tried
   for more swaps elsewhere, was not tried. Neither were the port paths
   and the FF-incomplete RVT cells, nor a smaller margin.
 - A first version that took the steps one at a time and halved failing
-  batches needed over an hour; it was stopped.
+  batches reached 53,000 of 68,000 steps in an hour and was stopped by its
+  time limit. A second one, timed at SS and FF together, swapped cells on
+  port paths too: a fresh single-corner reading then put ``scan_out[14]``
+  at -7.6 ps against a reference register that the constraints picked
+  anew, and ``flow/leakage_check.tcl`` stopped on it (``setup_func_slow
+  -7.6 ps under 10.0 ps``). Port paths have kept their cells since.
 - Leakage is the kit's state-averaged figure in the flow's report; sign-off
   weighs the states by the workload's activity, which gives about a fifth
   more for the logic.
