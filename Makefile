@@ -209,13 +209,16 @@ leakage-report:
 	mv $(LEAKAGE_DIR)/summary.txt.tmp $(LEAKAGE_DIR)/summary.txt
 	@cat $(LEAKAGE_DIR)/summary.txt
 
-# hand-off views: GDS, LEF, a Liberty view and SPEF for each corner, the
-# netlist and the constraints of each mode, for release 1.0's layout and
-# for that of the leakage recovery: $(call handoff_rules,BUILD,ENV)
+# hand-off views: GDS, LEF, a Liberty view for each mode and corner, SPEF
+# for each corner, the netlist and the constraints of each mode, for
+# release 1.0's layout and for that of the leakage recovery:
+# $(call handoff_rules,BUILD,ENV)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
 handoff_files = $(1)/handoff/fde.gds $(1)/handoff/fde.v $(1)/handoff/fde.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/fde_$(corner).lib)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/fde_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/fde_$(corner).spef)
 
 define handoff_rules
 $(1)/handoff/fde.gds $(1)/handoff/fde.v: $(1)/handoff/%: $(1)/final/%
@@ -232,11 +235,19 @@ $(1)/handoff/fde_views.sdc: $(SDC_FILE)
 	@mkdir -p $(1)/handoff
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(1)/handoff/fde_%.lib: $(1)/final/fde.odb $(1)/handoff/fde_views.sdc $(call sums,flow/handoff_timing.tcl)
+# one mode and one corner a session; the func session extracts the
+# corner's SPEF, which the shift session reads
+$(1)/handoff/fde_func_%.lib: $(1)/final/fde.odb $(1)/handoff/fde_views.sdc $(call sums,flow/handoff_timing.tcl)
 	@mkdir -p $(1)/logs
-	$(2) BUILD_DIR=$(1) HANDOFF_CORNER=$$* $(call run_pnr,flow/handoff_timing.tcl,$(1)/logs/handoff_$$*.log)
+	$(2) BUILD_DIR=$(1) HANDOFF_MODE=func HANDOFF_CORNER=$$* \
+	  $(call run_pnr,flow/handoff_timing.tcl,$(1)/logs/handoff_func_$$*.log)
 
-$(1)/handoff/fde_%.spef: $(1)/handoff/fde_%.lib ;
+$(1)/handoff/fde_%.spef: $(1)/handoff/fde_func_%.lib ;
+
+$(1)/handoff/fde_shift_%.lib: $(1)/final/fde.odb $(1)/handoff/fde_views.sdc $(1)/handoff/fde_%.spef \
+    $(call sums,flow/handoff_timing.tcl)
+	$(2) BUILD_DIR=$(1) HANDOFF_MODE=shift HANDOFF_CORNER=$$* \
+	  $(call run_pnr,flow/handoff_timing.tcl,$(1)/logs/handoff_shift_$$*.log)
 endef
 
 handoff: $(call handoff_files,$(BUILD_DIR))

@@ -161,14 +161,23 @@ Hand-off views
      - layout, the memories as empty cells
    * - ``fde.lef``
      - abstract with pins and obstructions
-   * - ``fde_slow.lib``, ``fde_typical.lib``, ``fde_fast.lib``
-     - timing views, each written in a session with its own corner only
+   * - ``fde_func_slow.lib``, ``fde_func_typical.lib``,
+       ``fde_func_fast.lib``
+     - timing views of ``func``, each written in a session with its own
+       mode and corner only
+   * - ``fde_shift_slow.lib``, ``fde_shift_typical.lib``,
+       ``fde_shift_fast.lib``
+     - timing views of ``shift``, written in the same way
    * - ``fde.v``
      - final netlist
    * - ``fde_slow.spef``, ``fde_typical.spef``, ``fde_fast.spef``
      - parasitics
    * - ``fde_func.sdc``, ``fde_shift.sdc``
      - constraints of each mode
+
+The ``shift`` views time every synchronous port against ``clk`` at the
+10 ns shift period, with ``test_mode`` at 1 and ``ring_clk`` held low, so
+the chip can time scan shift from the views as it times ``func``.
 
 The GDS holds the memories as empty cells under their own names, so the
 chip must merge a layout for each of them. The kit has an abstract and a
@@ -249,13 +258,15 @@ the sign-off limits and configuration. It exits non-zero on any finding.
      - class BLOCK, size equal to the die, every port a pin on its edge on
        M5 (north, south) or M4 (west), ``VDD`` and ``VSS`` on M8 or M9
        only and on M9 at least, obstructions covering M1 to M7 whole
-   * - Liberty, each corner
+   * - Liberty, each mode and corner
      - a reading of the text in Python for pins and arcs, and OpenSTA with
        the view in a one-instance top design for the port timing
-     - every port with its direction, clocks marked, setup and hold arcs
-       at every synchronous input and clock-to-output arcs at every
-       output, all related to the port's own clock, and every port within
-       its budget
+     - every view present, every port with its direction, clocks marked,
+       setup and hold arcs at every synchronous input and clock-to-output
+       arcs at every output, all related to the port's own clock in the
+       mode (``clk`` for every port in ``shift``), no arcs at a port that
+       the mode's constraints hold constant, and every port within the
+       mode's budget
    * - SDC, each mode
      - a text check, then OpenSTA on a copy in a folder of its own, with
        no environment but the path, with ``fde.v``, the kit's Liberty and
@@ -283,7 +294,13 @@ pins, clocks ``clk`` and ``ring_clk``, 46 inputs with setup and hold arcs
 and 35 outputs with clock-to-output arcs. ``scan_en`` and ``test_mode``
 have no arcs, since ``func`` holds them at 0. The GDS has the one top cell
 ``fde`` with an extent of 0 to 319.68 by 0 to 79.92 um, and the four memory
-cells above are its only empty cells.
+cells above are its only empty cells. The ``shift`` views, added later and
+read back on the layouts of runs 4 and 5, have the same 85 pins, the clock
+``clk`` alone, 47 inputs with setup and hold arcs (``scan_en`` among them)
+and 35 outputs with clock-to-output arcs, no arcs at ``ring_clk`` and
+``test_mode``. Against the 4 ns shift budgets every port keeps at least
+5.08 ns of setup slack at SS and 14.5 ps of hold slack at FF, from the
+view or from the netlist (``make handoff-check``).
 
 Both constraint files read without a warning. ``fde_func.sdc`` creates
 ``clk`` at 888 ps and ``ring_clk`` at 10 ns, and ``fde_shift.sdc`` creates
@@ -428,8 +445,8 @@ slack in either reading.
 Points for the chip
 -------------------
 
-- The Liberty views time ``func`` only. In ``shift`` the chip must time the
-  block from ``fde.v``, the SPEF and ``fde_shift.sdc``.
+- Each Liberty view holds one mode at one corner. A chip that times
+  ``func`` and ``shift`` together must give each mode its own views.
 - Each output has two clock-to-output arcs of type ``rising_edge``. The
   one with ``sdf_cond`` holds the early times. OpenSTA times both, so hold
   takes the early arc and setup the late one. A reader that treats ``sdf_cond`` as a

@@ -18,17 +18,30 @@ gives its ports and registers.
      - Commit
      - Layout
      - Sign-off configuration
-     - Status
+     - Sign-off command
+     - Specification
    * - 1.1
      - ``5cdc471``
      - run 5, leakage recovery on run 4 (ECO stage of ``427015f``)
      - ``signoff/fde_eco.toml``
-     - signed off
+     - SIGNOFF PASS, 30 passed
+     - not signed off against the layer plan (open)
    * - 1.0
      - ``c5421bb``
      - run 4, commit ``4c5f516``
      - ``signoff/fde.toml``
-     - signed off
+     - SIGNOFF PASS, 30 passed
+     - not signed off against the layer plan (open)
+
+Both releases pass the sign-off command, whose verdicts are in the run
+records *Leakage recovery on run 4 (run 5)* and *Sign-off of run 4*. Neither
+is signed off against the specification's layer plan, which keeps M1 to
+M7 for signals. The grid reaches the rails through M7 risers that take
+10,136 um2 of M7 (40.8% of the core), because the best grid on M8 and M9
+alone dropped 7.07% (VDD) and 5.80% (VSS) at sign-off against the 3% limit
+(run record *Power grid on M8 and M9*). The sign-off command does not
+judge the layer plan, and the item stays open in its pending list under
+``layer_plan``.
 
 Release 1.1
 ===========
@@ -312,8 +325,9 @@ layouts of ``fakeregfile_128x64``, ``fakeregfile_64x64``,
 Open items and estimates
 ------------------------
 
-- The grid keeps M7 risers under the M8 and M9 straps. A grid on M8 and
-  M9 alone routed clean but dropped 5.7% to 7.1% from 40 um bumps (run
+- The grid keeps M7 risers under the M8 and M9 straps (10,136 um2 of M7),
+  so the release is not signed off against the layer plan. A grid on M8
+  and M9 alone routed clean but dropped 5.7% to 7.1% from 40 um bumps (run
   record *Power grid on M8 and M9*).
 - The drop analysis assumes power bumps at a 40 um pitch for each supply,
   which the chip's bump plan must confirm. The 3% is the block's own

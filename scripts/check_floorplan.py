@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import numpy as np
+
 NORTH_PORTS = ("smp_",)
 SOUTH_PORTS = ("soft_",)
 PLAN_REGIONS = [(0, 25), (25, 50), (50, 110), (110, 170), (170, 280)]
@@ -145,6 +147,96 @@ def trace_chains(path, design):
             members.append("(no scan_out)")
         chains[chain] = members
     return chains
+
+
+def read_vias(text):
+    """Metal shapes of the DEF's own vias, about their origin."""
+    vias = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    for item in section.group(1).split(";") if section else []:
+        words = item.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name, shapes = words[1], []
+        if "+ VIARULE" in item:
+            if "PATTERN" in item:
+                raise ValueError(f"via {name} has a cut pattern")
+            cut = [int(value) for value in re.search(r"CUTSIZE (\d+) (\d+)", item).groups()]
+            bottom, _, top = re.search(r"LAYERS (\w+) (\w+) (\w+)", item).groups()
+            spacing = [int(value) for value in re.search(r"CUTSPACING (\d+) (\d+)", item).groups()]
+            enclosure = [int(value) for value in re.search(r"ENCLOSURE (\d+) (\d+) (\d+) (\d+)", item).groups()]
+            found = re.search(r"ROWCOL (\d+) (\d+)", item)
+            rows, columns = (int(value) for value in found.groups()) if found else (1, 1)
+            found = re.search(r"ORIGIN (-?\d+) (-?\d+)", item)
+            origin = [int(value) for value in found.groups()] if found else [0, 0]
+            found = re.search(r"OFFSET (-?\d+) (-?\d+) (-?\d+) (-?\d+)", item)
+            offset = [int(value) for value in found.groups()] if found else [0, 0, 0, 0]
+            width = columns * cut[0] + (columns - 1) * spacing[0]
+            height = rows * cut[1] + (rows - 1) * spacing[1]
+            for number, layer in enumerate((bottom, top)):
+                x = origin[0] + offset[2 * number] - width // 2 - enclosure[2 * number]
+                y = origin[1] + offset[2 * number + 1] - height // 2 - enclosure[2 * number + 1]
+                shapes.append((layer, (x, y, x + width + 2 * enclosure[2 * number],
+                                       y + height + 2 * enclosure[2 * number + 1])))
+        else:
+            for rect in re.finditer(r"RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+                shapes.append((rect.group(1), tuple(int(value) for value in rect.groups()[1:])))
+            if "POLYGON" in item or not shapes:
+                raise ValueError(f"via {name} has shapes that are not read")
+        vias[name] = [(layer, box) for layer, box in shapes if re.fullmatch(r"M\d+", layer)]
+    return vias
+
+
+def supply_shapes(path):
+    """Rectangles of the supply nets by metal layer: wires, patches, vias."""
+    text = open(path).read()
+    vias = read_vias(text)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no supply nets")
+    keyword = r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|USE|RECT|POLYGON|VIA)\b"
+    segment = re.compile(rf"(?:\+ (?:ROUTED|FIXED|COVER)|\bNEW) (\w+) (\d+)(.*?)(?={keyword}|$)", re.S)
+    shapes = {}
+    for net in section.group(1).split(";"):
+        if re.search(r"\+ (POLYGON|VIA)\b", net):
+            raise ValueError("a supply net has a polygon or a placed via, which are not read")
+        for rect in re.finditer(r"\+ RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", net):
+            shapes.setdefault(rect.group(1), []).append(tuple(int(value) for value in rect.groups()[1:]))
+        for match in segment.finditer(net):
+            layer, half = match.group(1), int(match.group(2)) // 2
+            body = re.sub(r"\+ (SHAPE|STYLE|MASK) \w+", " ", match.group(3))
+            points, last = [], None
+            for token in re.finditer(r"\( (\S+) (\S+)(?: -?\d+)? \)|(\S+)", body):
+                if token.group(3):
+                    if token.group(3) not in vias or last is None:
+                        raise ValueError(f"supply wire on {layer}: '{token.group(3)}' not read")
+                    for via_layer, box in vias[token.group(3)]:
+                        shapes.setdefault(via_layer, []).append(
+                            (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]))
+                    continue
+                last = (last[0] if token.group(1) == "*" else int(token.group(1)),
+                        last[1] if token.group(2) == "*" else int(token.group(2)))
+                points.append(last)
+            # special wires end flush with their points
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                if y0 == y1:
+                    shapes.setdefault(layer, []).append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+                elif x0 == x1:
+                    shapes.setdefault(layer, []).append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+                else:
+                    raise ValueError(f"supply wire on {layer} is not straight")
+    return shapes
+
+
+def covered_area(boxes):
+    boxes = np.array(boxes, dtype=np.int64)
+    xs = np.unique(boxes[:, [0, 2]])
+    ys = np.unique(boxes[:, [1, 3]])
+    covered = np.zeros((len(xs) - 1, len(ys) - 1), dtype=bool)
+    for x0, y0, x1, y1 in zip(np.searchsorted(xs, boxes[:, 0]), np.searchsorted(ys, boxes[:, 1]),
+                              np.searchsorted(xs, boxes[:, 2]), np.searchsorted(ys, boxes[:, 3])):
+        covered[x0:x1, y0:y1] = True
+    return float(np.diff(xs) @ covered @ np.diff(ys))
 
 
 def overlap(a, b):
@@ -348,6 +440,21 @@ def main():
         break
     print(f"layers: signals {settings['signal_layers']}, clocks {settings['clock_layers']}, "
           f"straps {settings['strap_layers']}")
+
+    # supply metal by layer, the union of wires, patches and via shapes
+    try:
+        shapes = supply_shapes(args.def_file)
+    except (ValueError, AttributeError) as error:
+        faults.append(f"supply shapes not read: {error}")
+        shapes = {}
+    core_area = core_width * core_height
+    print("supply metal by layer:")
+    for layer in sorted(shapes, key=lambda name: int(name[1:])):
+        area = covered_area(shapes[layer]) / dbu ** 2
+        remark = ""
+        if layer == settings["riser_layer"]:
+            remark = f"  risers of {settings['riser_width']} um, against the layer plan (supply on M8 and M9)"
+        print(f"  {layer:<3} {area:9,.1f} um2 {100 * area / core_area:5.1f}% of the core{remark}")
 
     # scan chains, traced through the netlist from scan_in to scan_out
     if args.scan:

@@ -117,6 +117,24 @@ def port_setting(entries, port, key, mode="func"):
     return max(matches, key=lambda entry: len(entry["name"].replace("*", "")))[key]
 
 
+def mode_ports(ports, mode, sdc_text):
+    """The port table as a mode sees it: ports held by the mode's case
+    analysis are static, and in shift test_mode gives the ring domain clk,
+    so every other port that is not a clock is timed on clk."""
+    constants = set()
+    for found in re.finditer(r"set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", sdc_text):
+        constants.update(found.group(1).split())
+    expected = {}
+    for name, port in ports.items():
+        clock = port["clock"]
+        if name in constants:
+            clock = "static"
+        elif mode == "shift" and clock != "clock":
+            clock = "clk"
+        expected[name] = dict(port, clock=clock)
+    return expected
+
+
 # views
 
 def parse_liberty(text):
@@ -379,8 +397,8 @@ def check_lef(report, output, ports, die):
     report.note("LEF: obstructions on " + ", ".join(layer for layer in layers if layer in obstructions))
 
 
-def check_liberty(report, corner, library, block, ports):
-    view = f"Liberty {corner}"
+def check_liberty(report, mode, corner, library, block, ports):
+    view = f"Liberty {mode} {corner}"
     cells = [node for node in library["groups"] if node["kind"] == "cell" and node["args"][0] == block]
     if not cells:
         report.fail(view, f"no cell {block}")
@@ -439,8 +457,8 @@ def check_liberty(report, corner, library, block, ports):
     return trees
 
 
-def check_port_timing(report, corner, output, ports, budgets):
-    view = f"Liberty {corner}"
+def check_port_timing(report, mode, corner, output, ports, budgets):
+    view = f"Liberty {mode} {corner}"
     if "timing done" not in output:
         report.fail(view, "the timing session did not finish: " + (output.strip().splitlines() or ["no output"])[-1])
         return None
@@ -521,7 +539,7 @@ def check_sdc_session(report, mode, corner, output, clocks, budgeted):
             report.fail(view, f"clock {clock} is not in the budgets")
     if slack and (slack[0] < 0 or slack[1] < 0):
         report.fail(view, f"negative slack: setup {slack[0]:.1f} ps, hold {slack[1]:.1f} ps")
-    if mode == "func" and slack:
+    if slack:
         for name in budgeted:
             if ports.get(name, (None, None)) == (None, None):
                 report.fail(view, f"port {name} is not timed")
@@ -575,7 +593,7 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--replace", nargs="+", default=[], metavar="VIEW=FILE",
-                        help="read FILE in place of a view of the folder (gds, lef, netlist, lib_slow, sdc_func ...)")
+                        help="read FILE in place of a view of the folder (gds, lef, netlist, lib_shift_slow, sdc_func ...)")
     parser.add_argument("--no-parasitics", action="store_true", help="skip the SPEF reads")
     args = parser.parse_args()
 
@@ -594,10 +612,11 @@ def main():
 
     files = {"gds": handoff / f"{block}.gds", "lef": handoff / f"{block}.lef", "netlist": handoff / f"{block}.v"}
     for corner in args.corners:
-        files[f"lib_{corner}"] = handoff / f"{block}_{corner}.lib"
         files[f"spef_{corner}"] = handoff / f"{block}_{corner}.spef"
     for mode in args.modes:
         files[f"sdc_{mode}"] = handoff / f"{block}_{mode}.sdc"
+        for corner in args.corners:
+            files[f"lib_{mode}_{corner}"] = handoff / f"{block}_{mode}_{corner}.lib"
     for replacement in args.replace:
         view, _, path = replacement.partition("=")
         if view not in files:
@@ -621,30 +640,35 @@ def main():
                 report.fail("netlist", f"port {name} is {netlist_ports[name]}")
     memories = {master for master in masters if "_ASAP7_75t_" not in master}
 
-    # budgets of the synchronous ports in func
-    budgets = {}
-    for name, port in ports.items():
-        if port["clock"] in ("clock", "static"):
-            continue
-        key = "input_ns" if port["direction"] == "input" else "output_ns"
-        window = port_setting(port_entries, name, key)
-        if window is None:
-            report.fail("budgets", f"{name} has no {key} budget in func")
-            continue
-        budgets[name] = (port["direction"], port["clock"], window[0] * 1000, window[1] * 1000)
+    # the ports as each mode sees them, and the budgets of its synchronous ports
+    expected, budgets = {}, {}
+    for mode in args.modes:
+        sdc = files[f"sdc_{mode}"]
+        expected[mode] = mode_ports(ports, mode, sdc.read_text() if sdc.is_file() else "")
+        budgets[mode] = {}
+        for name, port in expected[mode].items():
+            if port["clock"] in ("clock", "static"):
+                continue
+            key = "input_ns" if port["direction"] == "input" else "output_ns"
+            window = port_setting(port_entries, name, key, mode)
+            if window is None:
+                report.fail("budgets", f"{name} has no {key} budget in {mode}")
+                continue
+            budgets[mode][name] = (port["direction"], port["clock"], window[0] * 1000, window[1] * 1000)
 
     # liberty text
-    libraries, trees = {}, {}
-    for corner in args.corners:
-        path = files[f"lib_{corner}"]
+    views = [(mode, corner) for mode in args.modes for corner in args.corners]
+    trees = {}
+    for mode, corner in views:
+        path = files[f"lib_{mode}_{corner}"]
         if not path.is_file():
             continue
         try:
-            libraries[corner] = parse_liberty(path.read_text())
+            library = parse_liberty(path.read_text())
         except (ValueError, IndexError) as error:
-            report.fail(f"Liberty {corner}", f"unparsed: {error}")
+            report.fail(f"Liberty {mode} {corner}", f"unparsed: {error}")
             continue
-        trees[corner] = check_liberty(report, corner, libraries[corner], block, ports)
+        trees[(mode, corner)] = check_liberty(report, mode, corner, library, block, expected[mode])
 
     # tool sessions
     jobs = {}
@@ -660,33 +684,35 @@ def main():
 
     wrapper = work / "handoff_top.v"
     wrapper.write_text(wrapper_netlist(block, ports))
-    clock_settings = []
-    for clock in clock_entries:
-        if "func" in clock.get("modes", ["func"]) and clock["name"] in ports:
-            clock_settings += [clock["name"], clock["period_ns"] * 1000,
-                               clock["uncertainty_ns"][1] * 1000, clock["uncertainty_ns"][0] * 1000]
-    drivers, loads = [], []
-    for name, port in ports.items():
-        driver = port_setting(port_entries, name, "driver")
-        load = port_setting(port_entries, name, "load_ff")
-        if port["direction"] == "input" and driver:
-            drivers += [name, driver]
-        if port["direction"] == "output" and load is not None:
-            loads += [name, load]
-    budget_list = [item for name, (direction, clock, low, high) in budgets.items()
-                   for item in (name, direction, clock, low, high)]
-    for corner in args.corners:
-        if not trees.get(corner):
+    for mode, corner in views:
+        if not trees.get((mode, corner)):
             continue
+        clock_settings = []
+        for name, port in expected[mode].items():
+            entry = next((clock for clock in clock_entries if mode in clock.get("modes", [mode])
+                          and fnmatch.fnmatchcase(name, clock["name"])), None)
+            if port["clock"] == "clock" and entry:
+                clock_settings += [name, entry["period_ns"] * 1000,
+                                   entry["uncertainty_ns"][1] * 1000, entry["uncertainty_ns"][0] * 1000]
+        drivers, loads = [], []
+        for name, port in expected[mode].items():
+            driver = port_setting(port_entries, name, "driver", mode)
+            load = port_setting(port_entries, name, "load_ff", mode)
+            if port["direction"] == "input" and port["clock"] != "static" and driver:
+                drivers += [name, driver]
+            if port["direction"] == "output" and load is not None:
+                loads += [name, load]
+        budget_list = [item for name, (direction, clock, low, high) in budgets[mode].items()
+                       for item in (name, direction, clock, low, high)]
         tree_list = []
-        for clock, (index, early, late) in trees[corner].items():
+        for clock, (index, early, late) in trees[(mode, corner)].items():
             tree_list += [clock, index, early, late]
-        settings = {"block_lib": files[f"lib_{corner}"], "wrapper": wrapper,
+        settings = {"block_lib": files[f"lib_{mode}_{corner}"], "wrapper": wrapper,
                     "driver_libs": tcl_list([lib for lib in kit_libraries(platform, corner) if "INVBUF_LVT" in lib]),
                     "clocks": tcl_list(clock_settings), "drivers": tcl_list(drivers), "loads": tcl_list(loads),
                     "clock_trees": tcl_list(tree_list), "budgets": tcl_list(budget_list)}
-        jobs[f"ports_{corner}"] = pool.submit(tcl_session, "sta", work, f"ports_{corner}", settings,
-                                              SCRIPTS / "handoff_ports.tcl", args.timeout)
+        jobs[f"ports_{mode}_{corner}"] = pool.submit(tcl_session, "sta", work, f"ports_{mode}_{corner}", settings,
+                                                     SCRIPTS / "handoff_ports.tcl", args.timeout)
 
     sdc_corners = [corner for corner in args.corners if files[f"spef_{corner}"].is_file()]
     if args.no_parasitics:
@@ -718,15 +744,16 @@ def main():
     if "lef" in outputs:
         check_lef(report, outputs["lef"], ports, die)
     port_results = {}
-    for corner in args.corners:
-        if f"ports_{corner}" in outputs:
-            port_results[corner] = check_port_timing(report, corner, outputs[f"ports_{corner}"], ports, budgets)
+    for mode, corner in views:
+        if f"ports_{mode}_{corner}" in outputs:
+            port_results[(mode, corner)] = check_port_timing(report, mode, corner, outputs[f"ports_{mode}_{corner}"],
+                                                             expected[mode], budgets[mode])
     sdc_results = {}
     for mode in args.modes:
         for corner in sdc_corners:
             if f"sdc_{mode}_{corner}" in outputs:
                 sdc_results[(mode, corner)] = check_sdc_session(report, mode, corner, outputs[f"sdc_{mode}_{corner}"],
-                                                                clock_entries, budgets)
+                                                                clock_entries, budgets[mode])
     if "gds" in outputs:
         check_gds(report, outputs["gds"], block, masters, memories, die)
 
@@ -735,32 +762,36 @@ def main():
         timing = f", worst setup {slack[0]:.1f} ps, hold {slack[1]:.1f} ps" if slack else ""
         report.note(f"SDC {mode} at {corner}: clocks {clocks}{timing}")
 
-    groups = {}
-    for name, (direction, clock, low, high) in budgets.items():
-        label = next((entry["name"] for entry in port_entries
-                      if fnmatch.fnmatchcase(name, entry["name"]) and "func" in entry.get("modes", ["func"])
-                      and ("input_ns" if direction == "input" else "output_ns") in entry), name)
-        groups.setdefault((label, direction, clock, high), []).append(name)
     def worst(slacks, names):
         values = [slacks.get(name, (None, None)) for name in names]
         setup = [value[0] for value in values if value[0] is not None]
         hold = [value[1] for value in values if value[1] is not None]
         return f"{min(setup) if setup else float('nan'):7.1f} / {min(hold) if hold else float('nan'):5.1f}"
 
-    if port_results:
-        corners = [corner for corner in args.corners if port_results.get(corner)]
+    # port budgets by mode, each group under the budget entry that gives it
+    for mode in args.modes:
+        corners = [corner for corner in args.corners if port_results.get((mode, corner))]
+        if not corners:
+            continue
+        groups = {}
+        for name, (direction, clock, low, high) in budgets[mode].items():
+            key = "input_ns" if direction == "input" else "output_ns"
+            matches = [entry["name"] for entry in port_entries if key in entry
+                       and mode in entry.get("modes", [mode]) and fnmatch.fnmatchcase(name, entry["name"])]
+            label = max(matches, key=lambda pattern: len(pattern.replace("*", ""))) if matches else name
+            groups.setdefault((label, direction, clock, high), []).append(name)
         report.note()
-        report.note("port budgets in func, worst slack of each group in ps (setup / hold), from the Liberty view")
+        report.note(f"port budgets in {mode}, worst slack of each group in ps (setup / hold), from the Liberty view")
         report.note("and from the netlist with its SPEF and SDC")
         report.note("insertion " + ", ".join(f"{corner} " + " ".join(f"{clock} {delay:.1f}" for clock, delay in
-                                                                     port_results[corner][1].items())
+                                                                     port_results[(mode, corner)][1].items())
                                              for corner in corners))
         report.note(f"{'ports':<12} {'dir':<7} {'clock':<9} {'budget':>7}  {'from':<8}"
                     + "  ".join(f"{corner:>15}" for corner in corners))
         for (label, direction, clock, high), names in sorted(groups.items()):
             report.note(f"{label:<12} {direction:<7} {clock:<9} {high:7.0f}  {'view':<8}"
-                        + "  ".join(f"{worst(port_results[corner][0], names):>15}" for corner in corners))
-            flat = [sdc_results.get(("func", corner)) for corner in corners]
+                        + "  ".join(f"{worst(port_results[(mode, corner)][0], names):>15}" for corner in corners))
+            flat = [sdc_results.get((mode, corner)) for corner in corners]
             if any(flat):
                 report.note(f"{'':<38}{'netlist':<8}" + "  ".join(
                     f"{worst(result[2], names) if result else '':>15}" for result in flat))
