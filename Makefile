@@ -27,7 +27,7 @@ signoff-1.0: layout handoff
 
 .PHONY: signoff signoff-1.0 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
   check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
-  unit-sizes pnr-script paths picture-units handoff-check leakage-report \
+  unit-sizes pnr-script paths picture-units handoff-check leakage-report power-report \
   eco-layout eco-handoff eco-handoff-check eco-checks eco-clock-skew slvt-share-eco
 .DELETE_ON_ERROR:
 
@@ -208,6 +208,17 @@ leakage-report:
 	  > $(LEAKAGE_DIR)/summary.txt.tmp
 	mv $(LEAKAGE_DIR)/summary.txt.tmp $(LEAKAGE_DIR)/summary.txt
 	@cat $(LEAKAGE_DIR)/summary.txt
+
+# power of a sign-off run by unit, by kind of cell and at each memory
+# clock pin, from its power and activity tables
+POWER_SIGNOFF_DIR ?= build/signoff/fde_eco
+POWER_REPORT ?= $(BUILD_DIR)/reports/power_report.txt
+POWER_LIMITS ?= signoff/fde.limits.toml
+
+power-report:
+	@rm -f $(POWER_REPORT)
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --limits $(POWER_LIMITS) \
+	  --out $(POWER_REPORT) $(LAYOUT_LEFS) $(RVT_LEF)
 
 # hand-off views: GDS, LEF, a Liberty view for each mode and corner, SPEF
 # for each corner, the netlist and the constraints of each mode, for
