@@ -13,9 +13,16 @@ export BUILD_DIR RTL_FILES SDC_FILE
 export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
-# release 1.0's routed block, the leakage recovery on it, the project's
-# own checks on the recovery's layout, then its whole sign-off
-signoff: eco-layout eco-handoff
+# every release's layout: release 1.0's routed block, the leakage
+# recovery on it (release 1.1), and the gated RTL laid out afresh with
+# the recovery on it (release 1.2); then release 1.2's own checks and
+# its whole sign-off
+signoff: eco-layout eco-handoff gated-eco-layout
+	$(MAKE) gated-checks
+	signoff run signoff/fde_gated.toml
+
+# release 1.1 alone, with its own checks and sign-off
+signoff-1.1: eco-layout eco-handoff
 	$(MAKE) eco-checks reset-sim eco-handoff-check
 	signoff run signoff/fde_eco.toml
 
@@ -25,10 +32,10 @@ signoff-1.0: layout handoff
 	$(MAKE) reset-sim slvt-share-final handoff-check
 	signoff run signoff/fde.toml
 
-.PHONY: signoff signoff-1.0 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
+.PHONY: signoff signoff-1.0 signoff-1.1 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
   check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
   unit-sizes pnr-script paths picture-units handoff-check leakage-report power-report \
-  eco-layout eco-handoff eco-handoff-check eco-checks eco-clock-skew slvt-share-eco
+  eco-layout eco-handoff eco-handoff-check eco-checks eco-clock-skew slvt-share-eco lockstep
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -105,9 +112,12 @@ $(BUILD_DIR)/fde_place.png: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/picture.
 # corner and mode in reports/STAGE_*
 TIMING_SETTINGS = $(SUMS)/settings_timing.sha256
 
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/cts.tcl flow/scan_order.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+# release 1.2 places its memory gates by a script of its own
+CTS_SCRIPT ?= flow/cts.tcl
+
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,$(CTS_SCRIPT) flow/scan_order.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_clock.sha256
-	$(call run_pnr,flow/cts.tcl,$(LOGS)/4_1_cts.log)
+	$(call run_pnr,$(CTS_SCRIPT),$(LOGS)/4_1_cts.log)
 
 $(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_1_cts.odb $(call sums,flow/route.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_routing.sha256
@@ -326,10 +336,10 @@ bench:
 
 # what continuous integration runs: every step, then the count of those
 # that passed and failed
-CHECK_STEPS = model-test reset-sim signoff-function ci-flow scan-sim early
+CHECK_STEPS = model-test gated-reset-sim signoff-function lockstep-gated gated-ci-flow gated-scan-sim gated-early
 
 signoff-function:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/fde_gated.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 check:
 	@passed=0; failed=0; failures=; \
@@ -350,6 +360,50 @@ unit-sizes:
 	$(call run_unit_sizes,$(UNIT_SIZES_DIR)/units,units)
 	$(call run_unit_sizes,$(UNIT_SIZES_DIR)/stages,stages)
 	@cat $(UNIT_SIZES_DIR)/units/unit_sizes.txt
+
+# release 1.1 against a later release in one simulation: the current RTL
+# is elaborated with its modules renamed, the other from GATED_RTL_DIR,
+# and every transfer at the ports must match in the same cycle
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_SCENARIOS ?= training sync ready corereset ringreset status reference mix
+LOCKSTEP_SEED ?= 1
+LOCKSTEP_THREADS ?= 1
+LOCKSTEP_ACTIVITY ?= 0
+GATED_RTL_DIR ?= build/rtl_gated
+GATED_RTL_FILES = $(sort $(wildcard $(GATED_RTL_DIR)/*.sv))
+LOCKSTEP_BENCH = $(if $(filter 1,$(LOCKSTEP_ACTIVITY)),+define+GATE_ACTIVITY tests/lockstep/fde_gate_activity.sv) \
+  tests/lockstep/fde_lockstep_tb.sv
+LOCKSTEP_BINARY = $(LOCKSTEP_DIR)/obj/fde_lockstep_tb
+
+$(LOCKSTEP_DIR)/base_rtl/files.f: $(RTL_FILES) scripts/rename_modules.py
+	python3 scripts/rename_modules.py --prefix base_ --out $(dir $@) $(RTL_FILES)
+	ls $(dir $@)*.sv > $@
+
+$(LOCKSTEP_DIR)/gated_files.txt: FORCE
+	@test -n "$(GATED_RTL_DIR)" || { echo "lockstep: GATED_RTL_DIR is not set"; exit 1; }
+	@test -f $(GATED_RTL_DIR)/fde.sv || { echo "lockstep: no fde.sv in $(GATED_RTL_DIR)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@echo $(GATED_RTL_FILES) $(LOCKSTEP_BENCH) | cmp -s - $@ || echo $(GATED_RTL_FILES) $(LOCKSTEP_BENCH) > $@
+
+# both releases start from zero in every register without a reset, so
+# that state no reset reaches is alike in the two
+$(LOCKSTEP_BINARY): $(LOCKSTEP_DIR)/base_rtl/files.f $(LOCKSTEP_DIR)/gated_files.txt $(GATED_RTL_FILES) $(SIM_MODELS) \
+    $(KIT_CELLS) $(filter-out +define+%,$(LOCKSTEP_BENCH))
+	@mkdir -p $(LOCKSTEP_DIR)/obj
+	verilator --binary --timing -j 4 --threads $(LOCKSTEP_THREADS) -MAKEFLAGS OPT_FAST=-O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign 0 --x-initial 0 --timescale 1ns/1ps --top-module fde_lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj \
+	  -o fde_lockstep_tb $(KIT_CELLS) $(SIM_MODELS) -f $(LOCKSTEP_DIR)/base_rtl/files.f $(GATED_RTL_FILES) \
+	  $(LOCKSTEP_BENCH) > $(LOCKSTEP_DIR)/compile.log 2>&1 || { tail -30 $(LOCKSTEP_DIR)/compile.log; exit 1; }
+
+# one run a scenario, four at a time; a bench built with
+# LOCKSTEP_ACTIVITY=1 counts the clock gates' open edges when
+# LOCKSTEP_FLAGS="+activity" is given, which needs the gated RTL's names
+LOCKSTEP_FLAGS ?=
+LOCKSTEP_JOBS ?= 4
+
+lockstep: $(LOCKSTEP_BINARY)
+	python3 tests/lockstep/run_scenarios.py --binary $(LOCKSTEP_BINARY) --logs $(LOCKSTEP_DIR)/logs --jobs $(LOCKSTEP_JOBS) \
+	  --seed $(LOCKSTEP_SEED) --flags "$(LOCKSTEP_FLAGS)" $(LOCKSTEP_SCENARIOS)
 
 slvt-share-final: $(FINAL_DIR)/fde.odb
 	python3 scripts/slvt_share.py $(FINAL_DIR)/fde.def
@@ -428,3 +482,60 @@ eco-clock-skew: $(ECO_FINAL)/fde.odb
 
 slvt-share-eco: $(ECO_FINAL)/fde.odb
 	python3 scripts/slvt_share.py $(ECO_FINAL)/fde.def
+
+# release 1.2, activity gating: the patch in eco/ applies to a copy of
+# rtl/, which is laid out afresh in a build folder of its own with
+# release 1.1's floorplan, trunk, grid and scan plan; release 1.1's
+# leakage recovery then runs on its routed database
+RELEASE_RTL = $(sort $(wildcard rtl/*.sv))
+GATED_PATCH = eco/activity_gating.patch
+GATED_RTL_DIR ?= build/rtl_gated
+GATED_BUILD = build/fde_gated
+GATED_ECO = $(GATED_BUILD)_eco
+GATED_MAKE = $(MAKE) BUILD_DIR=$(GATED_BUILD) RTL_FILES="$$(cat $(GATED_RTL_DIR)/files.txt)" \
+  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(GATED_BUILD)/sim
+
+$(GATED_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH)
+	rm -rf $(GATED_RTL_DIR)
+	mkdir -p $(GATED_RTL_DIR)
+	cp $(RELEASE_RTL) $(GATED_RTL_DIR)/
+	patch --quiet --no-backup-if-mismatch --forward -p2 -d $(GATED_RTL_DIR) < $(GATED_PATCH)
+	echo $(GATED_RTL_DIR)/*.sv > $@
+
+.PHONY: gated-rtl gated-layout gated-eco-layout
+gated-rtl: $(GATED_RTL_DIR)/files.txt
+
+gated-layout: $(GATED_RTL_DIR)/files.txt
+	$(GATED_MAKE) layout handoff
+
+gated-eco-layout: gated-layout
+	$(GATED_MAKE) eco-layout eco-handoff
+
+# the project's own checks of release 1.2: skew, SLVT share, scan flush,
+# reset on its RTL and its netlist, leakage, equivalence of the placed
+# netlist, the hand-off views read back, and the lockstep comparison
+# with release 1.1
+.PHONY: gated-checks gated-reset-sim lockstep-gated gated-ci-flow gated-scan-sim gated-early
+gated-checks: gated-eco-layout
+	$(GATED_MAKE) eco-checks reset-sim equivalence
+	$(GATED_MAKE) handoff-check HANDOFF_DIR=$(GATED_ECO)/handoff HANDOFF_CHECK_WORK=$(GATED_ECO)/handoff_check
+	$(MAKE) lockstep-gated
+
+# the lockstep comparison on a fresh copy of the patched RTL
+lockstep-gated: gated-rtl
+	$(MAKE) lockstep GATED_RTL_DIR=$(GATED_RTL_DIR)
+
+# what continuous integration runs of release 1.2: synthesis through
+# placement with its checks, the scan flush of the placed netlist, and
+# the sign-off's early checks on the placed DEF
+gated-ci-flow: gated-rtl
+	$(GATED_MAKE) ci-flow
+
+gated-scan-sim: gated-rtl
+	$(GATED_MAKE) scan-sim SCAN_DIR=$(GATED_BUILD)/scan
+
+gated-early: gated-ci-flow
+	signoff run signoff/fde_gated.toml --early $(GATED_BUILD)/3_2_place.def --out build/signoff/early
+
+gated-reset-sim: gated-rtl
+	$(GATED_MAKE) reset-sim
