@@ -30,6 +30,10 @@ foreach pin {wen_in ren_in we_in ce_in} {
 require "memory enable" $memory_enables
 set ready [require "ready register" [get_cells -quiet u_hold.ready_q*]]
 
+# the gates of the sections and memory clock pins, where the design has them
+set activity_gates [get_cells -quiet {*_gate.u_clock_gate.u_cell *.u_rclk_gate.u_cell *.u_wclk_gate.u_cell *.u_clk_gate.u_cell}]
+set activity_enables [get_pins -quiet -of_objects $activity_gates -filter "name == ENA"]
+
 # the FFT units' stage control: frame counters, the phase and turn
 # registers of the butterflies, the delay lines' pointers and the
 # twiddle tables' index counters
@@ -159,6 +163,11 @@ if {$corner eq "slow"} {
   worst_path "Setup: worst path" func_slow max
   worst_path "Freeze enable: ready_q to a clock gate enable" func_slow max -from $ready -to $gate_enables
   worst_path "Freeze enable to memories: ready_q to a memory enable" func_slow max -from $ready -to $memory_enables
+  if {[llength $activity_enables]} {
+    worst_path "Activity gates: worst path to a section or memory gate enable" func_slow max -to $activity_enables
+  } else {
+    puts $excerpt_channel "== Activity gates: the design has no section or memory gates\n"
+  }
   worst_path "FFT stage control: worst path from a counter, phase or pointer register" func_slow max -from $control
 } else {
   worst_path "Hold: worst path in func" func_fast min

@@ -1,4 +1,5 @@
 include = ["signoff/fde.limits.toml", "signoff/fde_block.toml"]
+design = "design.json"
 
 [vars]
 layout = "build/fde/final"

@@ -1,5 +1,6 @@
 include = ["signoff/fde.limits.toml", "signoff/fde_block.toml"]
 name = "fde_eco"
+design = "design.json"
 
 [vars]
 layout = "build/fde_eco/final"
