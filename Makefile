@@ -427,12 +427,16 @@ $(ECO_DIR)/cell_leakage.tsv: scripts/cell_leakage.py
 	@mkdir -p $(ECO_DIR)
 	python3 scripts/cell_leakage.py --platform $(PLATFORM_DIR) --out $@
 
+# the swaps, then setup and hold at SS and FF, one corner a session; the
+# swaps are timed in the modes that ECO_MODES names
+ECO_MODES ?= func shift
+
 # the swaps, then setup and hold at SS and FF, one corner a session
 $(ECO_FINAL)/fde.odb: $(FINAL_DIR)/fde.odb $(HANDOFF_DIR)/fde_slow.spef $(HANDOFF_DIR)/fde_fast.spef \
     $(ECO_DIR)/cell_leakage.tsv $(call sums,flow/leakage_eco.tcl flow/leakage_check.tcl $(SDC_FILE)) \
     $(TIMING_SETTINGS) $(SUMS)/settings_leakage.sha256
 	@mkdir -p $(ECO_DIR)/logs
-	RVT_LIBS=1 ECO_DIR=$(ECO_DIR) $(call run_pnr,flow/leakage_eco.tcl,$(ECO_DIR)/logs/leakage_eco.log)
+	RVT_LIBS=1 ECO_DIR=$(ECO_DIR) ECO_MODES="$(ECO_MODES)" $(call run_pnr,flow/leakage_eco.tcl,$(ECO_DIR)/logs/leakage_eco.log)
 	@cat $(ECO_DIR)/reports/leakage_eco_figures.txt
 	$(call leakage_check,$@,after)
 
@@ -492,8 +496,10 @@ GATED_PATCH = eco/activity_gating.patch
 GATED_RTL_DIR ?= build/rtl_gated
 GATED_BUILD = build/fde_gated
 GATED_ECO = $(GATED_BUILD)_eco
+# release 1.1's outline has 292 rows, which the gated netlist's larger
+# area would otherwise grow by one
 GATED_MAKE = $(MAKE) BUILD_DIR=$(GATED_BUILD) RTL_FILES="$$(cat $(GATED_RTL_DIR)/files.txt)" \
-  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(GATED_BUILD)/sim
+  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(GATED_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292
 
 $(GATED_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH)
 	rm -rf $(GATED_RTL_DIR)

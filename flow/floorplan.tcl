@@ -34,6 +34,10 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 # height in whole rows, width four times the height, which is a whole
 # number of sites
 set rows [expr {int(round(sqrt($core_target / $core_aspect) / $row_height))}]
+# a later release that must keep an earlier one's outline names its rows
+if {[info exists ::env(FLOORPLAN_ROWS)]} {
+  set rows $::env(FLOORPLAN_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$core_aspect * $core_height}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]

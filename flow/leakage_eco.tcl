@@ -15,8 +15,12 @@ read_lef $rvt_lef
 suppress_message LPN 157
 set ::clock_tree_built 1
 read_spef -name slow $build_dir/handoff/fde_slow.spef
+# ECO_MODES=func leaves shift to the checks below: with both modes
+# loaded, the port budgets of func may count from a ring register that
+# only shift clocks by clk, and so lose the clock's latency
+set eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift}}]
 set ::scenes {}
-foreach mode {func shift} {
+foreach mode $eco_modes {
   read_constraints $mode
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef slow
   lappend ::scenes ${mode}_slow
@@ -24,7 +28,7 @@ foreach mode {func shift} {
 read_modes_again
 
 proc setup_slack {} {
-  expr {min([worst_slack -max -scene func_slow], [worst_slack -max -scene shift_slow])}
+  tcl::mathfunc::min {*}[lmap scene $::scenes { worst_slack -max -scene $scene }]
 }
 
 proc hold_slack {} {
@@ -224,7 +228,7 @@ set refused 0
 
 proc failing_paths {count} {
   set found {}
-  foreach scene {func_slow shift_slow} {
+  foreach scene $::scenes {
     foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max $::leakage_setup_margin \
                     -group_path_count 100000 -endpoint_path_count $count] {
       set cells {}
@@ -364,7 +368,7 @@ foreach step $accepted {
   }
 }
 close $channel
-foreach scene {func_slow shift_slow} {
+foreach scene $::scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} \
     > $reports/leakage_eco_setup_$scene.txt
 }

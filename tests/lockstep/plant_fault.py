@@ -28,6 +28,10 @@ FAULTS = {
     'inverse_section_short': [
         ('fde_fft_inv.sv', 'fde_section_gate #(.DEPTH(130)) u_stage1_gate', 'fde_section_gate #(.DEPTH(129)) u_stage1_gate'),
     ],
+    # release 1.2: a ring access of the reference memory is no work for the estimator's section
+    'reference_not_work': [
+        ('fde_estimator.sv', '    .start      (dd_valid | ref_req),\n', '    .start      (dd_valid),\n'),
+    ],
     # STATUS.late_block reads as set whenever overflow is set
     'status_bit': [
         ('fde_ring_node.sv', '{29\'d0, ref_overrun, late_block, overflow}',
