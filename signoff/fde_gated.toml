@@ -27,6 +27,14 @@ max = 62.0
 figure = "leakage_power_mw"
 max = 1.2315
 
+# gates open without work, which no port shows: the bench attaches to
+# the clock gates and macros, the only instances that keep their names in
+# the mutants' flattened netlist
+[[extra_bench]]
+top = "fde_activity_tb"
+files = ["tests/activity/fde_activity_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +ready=random", "+seed=3 +ready=stalls +stall_phase=100"]
+
 # own checks on planted faults, pointed at release 1.2's builds
 [[fault]]                       # a memory moved east of its planned region
 name = "memory_off_plan"
