@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who read only the requirements and the plan. Each finding below is a
 case that failed on the plan as first written, the fix that the plan or the
 specification took, and the test or run that covers it. A second reading of
-the plan added R10 to R13. No requirement was eased.
+the plan added R10 to R13, and the review of release 1.2's activity
+gating added A1 to A4. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,53 @@ the plan added R10 to R13. No requirement was eased.
        least ``192 (M + 2) + 64`` preamble samples after it.
      - Bench run ``sync``: a second sync in mid-packet and mid-block
        restarts the packet as specified.
+   * - A1
+     - high
+     - Between packets the estimator's section is stopped. A ring read of
+       the reference memory opened the memory's own gate, but the
+       estimator's read pipeline and the wrapper's read register got no
+       edge, so the access never completed and every later ring command
+       waited until a core reset.
+     - A ring access that passes a section is work for it: a pending
+       ``ref_req`` starts the estimator's section, which runs until the
+       access completes. No other register or memory that the ring reaches
+       is behind a section.
+     - Lockstep bench (``make lockstep-gated``), scenarios ``reference``
+       and ``corereset``: reference reads and writes with the estimator
+       idle, at the end of training and right after a core reset, compared
+       with release 1.1. The same bench with ``ref_req`` left out of the
+       section's start hangs the access.
+   * - A2
+     - medium
+     - After a core reset in mid-traffic release 1.1 drains stale
+       delay-line contents through the slicer, so ``soft_data`` moves while
+       ``soft_valid`` is low, and the gated design holds it. A bench that
+       compares every port in every cycle fails on a correct design.
+     - Invariance is stated for transfers: ``soft_valid``, ``ring_out`` and
+       ``ring_out_frame`` in every cycle, ``soft_data`` and ``soft_first``
+       where ``soft_valid`` is high (Activity gating, and the interface's
+       Soft values).
+     - Lockstep bench, scenarios ``corereset`` and ``ringreset`` with each
+       reset alone in mid-traffic; a copy that changes ``soft_data`` only
+       while ``soft_valid`` is low passes, and a slicer section that stops
+       one cycle early fails.
+   * - A3
+     - medium
+     - With ``run`` in each memory gate's enable, the freeze enable would
+       reach nine more endpoints, up to 270 um away, through two or three
+       more levels, and be captured at a gate on the tap, earlier than at
+       the memory pin.
+     - A memory gate's enable is the owning unit's request from registers,
+       without ``run``. ``run`` stays on the memories' own enables.
+     - Placed and routed timing at SS of every gate enable
+       (``make paths``, excerpt "Activity gates"), with the freeze enable's
+       path to every clock gate enable beside it.
+   * - A4
+     - medium
+     - A retry of the grid on M8 and M9 alone was planned. Each section is
+       busy at least 256 of every 432.7 cycles at line rate, so its current
+       falls at most to 0.59 of release 1.1's, and the 5.7% of grid
+       attempt 2 would still be at least 3.4%, above the 3% limit.
+     - No retry. The M7 risers stay and the layer plan stays open
+       (``layer_plan`` in the sign-off's pending list).
+     - Release 1.2's drop on its own grid from its sign-off.

@@ -122,6 +122,8 @@ Soft values
 packet from block ``M + 2`` on gives 192 soft values, the first with
 ``soft_first``, in consecutive cycles unless the output is frozen. The
 demodulator accepts every value that ``soft_valid`` marks.
+``soft_data`` and ``soft_first`` carry meaning only in a cycle with
+``soft_valid`` high; between values they may hold or change.
 
 ``soft_ready`` low in cycle ``t`` freezes the pipeline from the end of cycle
 ``t + 1``, so ``soft_valid`` can be high once more, in cycle ``t + 1``. The

@@ -623,6 +623,130 @@ lead to that. The models start checking at the eighth clock edge, since
 before the core reset reaches the units (three edges) the enables follow
 the power-up state.
 
+Activity gating
+===============
+
+Release 1.2 stops the clock of every part of the pipeline that holds no
+value that a later cycle reads, and gives each memory clock pin an edge
+only when its port is accessed. At line rate a block starts every 432.7
+cycles and passes each transform stage in its 256 values plus the stage's
+own delay, so most stages and every memory port carry no block for much of
+each block period. The ports' transfers are exactly those of release 1.1
+in every cycle, under any ready pattern, reset and ring access:
+``soft_valid``, ``ring_out`` and ``ring_out_frame`` in every cycle, and
+``soft_data`` and ``soft_first`` in every cycle in which ``soft_valid`` is
+high. The change is a patch on a copy of the RTL (``eco/``), so releases
+1.0 and 1.1 still build from ``rtl/``.
+
+A section is a group of frozen registers along the data flow that can stop
+as a whole. Its clock gate is enabled by ``run`` AND (``busy`` OR the core
+reset), with ``scan_en`` on the test enable. ``busy`` is the section's valid
+input OR a count that is loaded with the section's depth whenever a valid
+value enters and counts down in every unfrozen cycle. The count lives on
+the unit's run-only gate (``fde_section_gate``). The depth is the number of
+unfrozen cycles after the last valid input that the section's registers
+must still be clocked until its last value has left and its frame counters
+are in their hold state, so a section stops only after its last output
+valid has fallen and restarts in the cycle in which its next value enters.
+The stage-local frame counters, which the first-value flag restarts, need
+no other change. The input to each transform arrives as 256 values in
+consecutive unfrozen cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Contents
+     - Start
+     - Depth
+   * - transform stage ``s`` (``u_stage<s>_gate`` in each FFT)
+     - butterfly, delay line, frame counter, and the twiddle multiplier
+       that follows stages 2, 4 and 6 (forward and tracking) or stages 7, 5
+       and 3 (inverse)
+     - the stage's input valid
+     - span + 2, or span + 5 where a twiddle multiplier follows; 2 for
+       the one-entry stage
+   * - ``u_weighting.u_section_gate``
+     - weighting pipeline, the weight banks' read registers
+     - ``y_valid``
+     - 8
+   * - ``u_slicer.u_section_gate``
+     - slicer pipeline
+     - the inverse FFT's output valid
+     - 2
+   * - ``u_estimator.u_section_gate``
+     - estimator pipeline, the spectrum store's read registers
+     - ``dd_valid`` OR a reference access pending (``ref_req``)
+     - 16
+   * - ``u_weight_calc.u_section_gate``
+     - weight calculator pipeline
+     - a value of a block that writes weights
+     - 24
+   * - ``u_spec_store.u_section_gate``
+     - the store's write register and its waiting write
+     - ``y_valid``
+     - 1
+
+A ring access to the reference memory passes the estimator's pipeline, so
+a pending ``ref_req`` is work for that section, which therefore runs from
+the request until the access completes, also between packets and right
+after a core reset. The configuration, status and monitor registers are
+not behind a section.
+
+Everything that counts or holds state across idle time stays on the
+run-only gate: the block start sequencer and its unfrozen-cycle counts,
+block and packet numbers, the kept decisions, configuration, status, the
+monitors, the busy counts, the reference read data returned to the ring,
+the weight calculator's per-block write flags and the output stage. The
+timing of the weight banks (``L = 608`` and the start rule) counts
+unfrozen cycles of the sequencer and is unchanged, as are the 1,142-cycle
+tracking latency and a block per 256 unfrozen cycles. While the core reset
+is asserted every section gate is open and every count resets to zero.
+
+Each gated delay ring enables an entry's gate by ``run`` AND the section's
+``busy`` AND the entry's select, so no entry is written while its section
+stands.
+
+Memory clocks
+-------------
+
+Every memory clock pin is driven by a clock gate of its own (``u_rclk_gate``
+and ``u_wclk_gate`` of a two-port macro, ``u_clk_gate`` of a single-port
+one), placed beside that pin, with ``scan_en`` on the test enable. Its
+enable is the owning unit's access request for the coming edge, taken from
+registers and never from ``run``, so the freeze enable reaches no more
+endpoints than in release 1.1. The macros' own enables keep ``run`` and the
+``scan_en`` mask, so a frozen cycle may clock an idle macro but never
+accesses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory port
+     - Request
+   * - input buffer, write
+     - the waiting packed word (``write_pending``)
+   * - input buffer, read
+     - the read of the next cycle, registered a cycle ahead
+   * - forward and inverse delay memories, write
+     - the stage's input valid, registered (256 writes a block)
+   * - forward and inverse delay memories, read
+     - a word one of whose halves is used, from the butterfly's output
+       window three to four cycles ahead, registered (128 or 129 reads a
+       block)
+   * - estimator memory, read and write
+     - the estimator's read stage and its last valid stage
+   * - reference memory
+     - a training read, registered a cycle ahead, OR a ring access not yet
+       taken
+   * - spectrum stores
+     - the estimator's read request for that store OR its write request,
+       both registered a cycle ahead
+   * - weight banks, read
+     - the forward FFT's output valid with the block's bank
+   * - weight banks, write
+     - the weight calculator's write valid with its bank
+
 Units
 =====
 
