@@ -29,3 +29,18 @@ fde_eco,setup_slack_ns,0.013766
 fde_eco,synth_cells,59442
 fde_eco,timed_endpoints,88163
 fde_eco,wire_length_um,332856
+fde_gated,bench_block_cycles,256
+fde_gated,bench_track_latency_cycles,1142
+fde_gated,cell_area_um2,11692
+fde_gated,core_area_um2,24863
+fde_gated,die_area_um2,25548.8
+fde_gated,excepted_endpoints,346
+fde_gated,exceptions,8
+fde_gated,hold_slack_ns,0.007848
+fde_gated,max_delays_ns,0.888
+fde_gated,period_ns,0.888
+fde_gated,power_mw,35.0614
+fde_gated,setup_slack_ns,0.015104
+fde_gated,synth_cells,60353
+fde_gated,timed_endpoints,89088
+fde_gated,wire_length_um,332727

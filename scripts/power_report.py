@@ -20,7 +20,7 @@ KINDS = ["memories", "clock network", "clock gates", "registers", "logic", "fill
 FLOW_ROWS = [
     ("clock tree", re.compile(r"clkbuf_\w+|clk_tap_\d+|clk_trunk_\d+|clk_feed\d+")),
     ("hold buffers", re.compile(r"hold\d+")),
-    ("repair buffers", re.compile(r"rebuffer\d+|load_slew\d+")),
+    ("repair cells", re.compile(r"rebuffer\d+|load_slew\d+|remap\d+")),
     ("port buffers", re.compile(r"input\d+|output\d+")),
     ("spare cells", re.compile(r"spare_(north|south)_\d+_\w+")),
     ("fill, decap and taps", re.compile(r"FILLER_\d+_\d+|TAP_TAPCELL_ROW_[\d_]+|PHY_EDGE_ROW_\w+")),
@@ -55,12 +55,12 @@ class ReportError(Exception):
     pass
 
 
-def number(text, where):
+def number(text, where, signed=False):
     try:
         value = float(text)
     except ValueError:
         raise ReportError(f"{where}: {text!r} is not a number") from None
-    if not value >= 0:
+    if value != value or (not signed and value < 0):
         raise ReportError(f"{where}: {text} is below zero or not a number")
     return value
 
@@ -78,7 +78,9 @@ def read_instances(path):
         name, cell, *watts = fields
         if name in instances:
             raise ReportError(f"{where}: {name} appears twice")
-        watts = [number(value, where) for value in watts]
+        # a cell's internal power tables may hold negative entries, so its
+        # internal and total power may fall just below zero
+        watts = [number(value, where, signed=index in (0, 3)) for index, value in enumerate(watts)]
         if abs(sum(watts[:3]) - watts[3]) > 1e-12 + 1e-6 * watts[3]:
             raise ReportError(f"{where}: total_w is not the sum of the other three")
         instances[name] = (cell, watts)

@@ -31,24 +31,28 @@ name = "memory_off_plan"
 build = "python3 tests/faults/move_memory.py"
 command = "make -o build/fde/3_2_place.odb THREADS=4 check-floorplan"
 says = "leaves its region 110 to 170 um of the plan"
+needs = ["build/fde/3_2_place.def", "build/fde/3_2_place.odb"]
 
 [[fault]]                       # a chain restitched to end on the request synchronizer's first stage
 name = "chain_ends_on_synchronizer"
 build = "python3 tests/faults/chain_end_on_synchronizer.py"
 command = "make -o build/fde/3_2_place.odb THREADS=4 check-floorplan"
 says = "ends on the synchronizer stage u_core_regs.u_req_sync.stage1_q"
+needs = ["build/fde/3_2_place.def", "build/fde/3_2_place.odb"]
 
 [[fault]]                       # every logic cell outside the clock tree on SLVT
 name = "logic_on_slvt"
 build = "python3 tests/faults/swap_to_slvt.py build/fde_eco/final/fde.def"
 command = "make -o build/fde_eco/final/fde.odb THREADS=4 slvt-share-eco"
 says = "FAIL: SLVT share above the limit"
+needs = ["build/fde_eco/final/fde.def", "build/fde_eco/final/fde.odb"]
 
 [[fault]]                       # two delay cells on the clock pin of the smp_valid register
 name = "late_clock_pin"
 build = "FAULT_DB=build/fde_eco/final/fde.odb make THREADS=4 pnr-script SCRIPT=tests/faults/late_clock_pin.tcl"
 command = "make -o build/fde_eco/final/fde.odb THREADS=4 eco-clock-skew"
 says = "from the mean, over 30"
+needs = ["build/fde_eco/final/fde.odb"]
 
 [[fault]]                       # the ready pin register without its reset
 name = "ready_without_reset"
