@@ -131,7 +131,7 @@ on its M9 straps to the cells, at the workload's power with 2 mW counted
 for each macro. The chip's drop from its supply to the bumps (package,
 bumps and any redistribution) comes on top, so a chip budget of, for
 example, 5% leaves 2% for the levels above the block. The block's measured
-drop is in the sign-off record (run 4).
+drop is in the sign-off record (run 4; release 1.2: run 7).
 
 Spare cells
 ===========
@@ -236,6 +236,24 @@ implant layers (``RVTN``, ``RVTP``). The Liberty views of release 1.1
 replace those of release 1.0; since the cells on port paths kept their
 flavour, every port group's worst slack moved by 0.3 ps or less, and the
 insertion in the views by 0.3 ps or less, since no clock cell changed.
+
+Release 1.2 (``make gated-eco-layout``) writes the same files under
+``build/fde_gated_eco/handoff``, with the same three flavours (RVT 36,376
+cells, LVT 29,580, SLVT 1,600 placed). Its outline, pins and pin order are
+release 1.1's. The chip sees three changes:
+
+- Power at TT on the workload falls from 87.75 mW to 35.06 mW, of which
+  18 mW are the 2 mW counted for each memory. The static drop inside the
+  block falls to 0.94% on the workload, which runs at 0.27 of line rate;
+  at line rate the memories and sections are busy longer and the current
+  is higher.
+- Every memory clock pin is behind a clock gate of its own, so the memory
+  pins' clock arrival is that of the new tree. The insertion in the
+  Liberty views is 319.7 / 244.9 / 202.3 ps at SS / TT / FF, and the
+  chip's tree must be balanced against these views, not release 1.1's.
+- The Liberty views cover ``func`` and ``shift`` at every corner, as those
+  of releases 1.0 and 1.1 now do. Every port keeps at least 240 ps of
+  setup and 18 ps of hold slack in either reading.
 
 Reading the views back
 ----------------------

@@ -70,6 +70,29 @@ something.
      - 0
      - 11,549 placed
      - *Leakage recovery on run 4 (run 5)*
+   * - 6
+     - ``b5455c7``
+     - the gated RTL routed, recovery, sign-off stopped after frozen
+       (outline and 81 pins moved) and electrical (one hold buffer's
+       slew 0.384 ns) failed
+     - +10.0 (flow, after the recovery)
+     - 0
+     - +10.4 (FF, flow)
+     - 32 edges at global route, none after
+     - 0
+     - 11,660 placed (one row more than release 1.1)
+     - *Activity gating, release 1.2 (run 7)*
+   * - 7
+     - ``15d7c8a``
+     - the gated RTL in release 1.1's outline, recovery, GDS, whole
+       sign-off
+     - +15.1
+     - 0
+     - +7.8 (FF)
+     - 57 edges at global route, none after
+     - 0
+     - 11,692 placed
+     - *Activity gating, release 1.2 (run 7)*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed
