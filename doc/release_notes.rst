@@ -20,6 +20,13 @@ gives its ports and registers.
      - Sign-off configuration
      - Sign-off command
      - Specification
+   * - 1.2
+     - ``0c03316``
+     - run 7, the RTL with activity gating laid out afresh, with the
+       leakage recovery
+     - ``signoff/fde_gated.toml``
+     - SIGNOFF PASS, 31 passed
+     - not signed off against the layer plan (open)
    * - 1.1
      - ``5cdc471``
      - run 5, leakage recovery on run 4 (ECO stage of ``427015f``)
@@ -33,15 +40,209 @@ gives its ports and registers.
      - SIGNOFF PASS, 30 passed
      - not signed off against the layer plan (open)
 
-Both releases pass the sign-off command, whose verdicts are in the run
-records *Leakage recovery on run 4 (run 5)* and *Sign-off of run 4*. Neither
-is signed off against the specification's layer plan, which keeps M1 to
+Releases 1.0 and 1.1 pass the sign-off command, whose verdicts are in the
+run records *Leakage recovery on run 4 (run 5)* and *Sign-off of run 4*;
+release 1.2's verdict is below. No release is signed off against the specification's layer plan, which keeps M1 to
 M7 for signals. The grid reaches the rails through M7 risers that take
 10,136 um2 of M7 (40.8% of the core), because the best grid on M8 and M9
 alone dropped 7.07% (VDD) and 5.80% (VSS) at sign-off against the 3% limit
 (run record *Power grid on M8 and M9*). The sign-off command does not
 judge the layer plan, and the item stays open in its pending list under
 ``layer_plan``.
+
+Release 1.2
+===========
+
+Release 1.2 stops the clocks of the pipeline's sections while they hold no
+value that a later cycle reads, and gives each memory clock pin an edge
+only when its port is accessed (specification, Activity gating). The RTL
+in ``rtl/`` stays frozen; the change is the patch ``eco/activity_gating.patch``,
+which make applies to a copy. Its reason was release 1.1's power report:
+the nine memories' clock pins took 46.6 of the 87.75 mW at TT on the
+workload, with an edge in every cycle. The patched RTL is laid out afresh
+with release 1.1's outline, pins, macro places, trunk, grid and scan plan,
+and release 1.1's leakage recovery runs on its routed database (run record
+*Activity gating, release 1.2 (run 7)*). The transfers at the ports are
+those of release 1.1 in every cycle, and the interface, the testbench and
+the chip's integration stand unchanged.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.1
+     - Release 1.2
+     - Run
+   * - power at TT on the workload
+     - at most 62 mW
+     - 87.75 mW
+     - 35.06 mW
+     - sign-off goal, run 7
+   * - leakage (``leakage_power_mw``)
+     - at most 1.2315 mW
+     - 1.2228 mW
+     - 1.2257 mW
+     - sign-off goal, run 7
+   * - transfers at the ports
+     - as release 1.1
+     - -
+     - 0 mismatches in 8 scenarios
+     - ``make lockstep-gated``
+   * - core clock at SS, OCV 5%, 27 ps uncertainty
+     - 0.888 ns
+     - +13.8 ps (func), +5.09 ns (shift)
+     - +15.1 ps (func), +5.11 ns (shift)
+     - sign-off, run 7
+   * - setup at TT and FF, func
+     - no violation
+     - +256.5 ps, +344.0 ps
+     - +252.5 ps, +351.3 ps
+     - sign-off, run 7
+   * - hold, both modes, SS / TT / FF
+     - no violation
+     - +28.6 / +15.2 / +9.0 ps
+     - +27.4 / +16.0 / +7.8 ps
+     - sign-off, run 7
+   * - outline, ports, pins, pin order
+     - those of release 1.1
+     - -
+     - unchanged
+     - sign-off frozen check, run 7
+   * - skew in the core domain, every corner
+     - 80 ps
+     - 41.7 ps at SS, 32.8 ps at FF
+     - 43.9 ps at SS, 27.4 ps at FF
+     - ``make clock-skew`` on run 7
+   * - port registers from the mean clock arrival
+     - 30 ps
+     - 21.6 ps
+     - 18.4 ps
+     - sign-off, run 7
+   * - throughput, tracking latency
+     - 256 cycles, at most 1,200
+     - 256, 1,142
+     - 256, 1,142
+     - sign-off bench
+   * - static drop per rail
+     - 3%
+     - 2.46%
+     - 0.94% (VDD), 0.58% (VSS)
+     - sign-off, run 7
+   * - SLVT share of placed cells
+     - at most 32%
+     - 2.7%
+     - 2.4%
+     - own script, run 7
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+     - sign-off, run 7
+
+Power by kind
+-------------
+
+.. list-table:: Power at TT on the sign-off workload (mW, ``make power-report``)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1
+     - Release 1.2
+   * - memories, from their views
+     - 46.64
+     - 6.16
+   * - memories, 2 mW each
+     - 18.00
+     - 18.00
+   * - clock network
+     - 7.43
+     - 3.69
+   * - clock gates
+     - 0.48
+     - 0.41
+   * - registers
+     - 12.12
+     - 4.22
+   * - logic
+     - 3.08
+     - 2.58
+   * - total
+     - 87.75
+     - 35.06
+
+Each memory clock pin took between 50 and 337 edges per block of the
+workload, against 1,617 (one each cycle) in release 1.1. The sections'
+gates opened in 14% to 23% of the workload's cycles. The workload starts
+a block every 1,617 cycles, 3.74 times the interval at line rate, so at
+line rate the saving is smaller.
+
+What the chip sees change
+-------------------------
+
+The power falls as above. Every memory clock pin is now behind a clock
+gate of its own, so the memories' clock insertion and the hold at their
+pins are those of the new tree; the skew over every register and memory
+clock pin stays within 43.9 ps at SS. The hand-off views (``make
+gated-eco-layout``, under ``build/fde_gated_eco/handoff``) hold Liberty
+views of ``func`` and ``shift`` at every corner, like those of release 1.1
+now, and read back with no findings. The abstract keeps release 1.1's
+outline and pins.
+
+Checks of release 1.2
+---------------------
+
+- The locked testbench on the patched RTL and its netlists, coverage and
+  mutants through the sign-off command, with an activity bench that
+  catches gates left open.
+- The lockstep bench against release 1.1 (design review A1, A2), with
+  planted faults caught.
+- Equivalence of the RTL with the placed and final netlists, the
+  four-state reset simulation of the RTL and the final netlist, and the
+  scan flush of all 16 chains (1,059 to 1,060 flops).
+- Timing of every section and memory gate enable at SS: +14.0 ps worst
+  (design review A3).
+
+Open items of release 1.2
+-------------------------
+
+- The weight bank read gates take their request from the forward FFT's
+  output registers through two levels, not from a register one cycle ahead.
+- The three mutants in the new logic that survive the design's own bench
+  are caught only by the activity bench, which does not count at a
+  release.
+- The drop was read on the workload, which runs at 0.27 of line rate. The
+  grid on M8 and M9 alone was not tried again (design review A4).
+- The open items of releases 1.1 and 1.0 stand, the layer plan among them.
+
+Release sign-off
+----------------
+
+A clean clone of commit ``0c03316`` with an empty build folder ran ``make
+signoff`` with the flow at 8 threads: synthesis and release 1.0's layout
+(DEF sha256 ``d16b7d3f...``, equal to run 4's), release 1.1's recovery
+(``84409f62...``, equal to run 5's), the patched RTL's layout
+(``10862eb6...``) and its recovery (``f2c26a47...``), each equal byte for
+byte to run 7's working build, every release's hand-off views, the
+project's own checks on release 1.2 (``make gated-checks``: clock skew,
+SLVT share, scan flush, reset simulation of the RTL and the netlist,
+timing in one session a mode and corner, leakage reports, equivalence of
+the placed netlist, hand-off read-back and the lockstep bench) and the
+whole sign-off of ``signoff/fde_gated.toml``. It took 1 hour 8 minutes 50
+seconds on a shared machine and ended with ``SIGNOFF PASS fde_gated: 30
+passed``, the record check within 2% of all 17 recorded figures; the lock
+check had nothing to compare in a clone outside the project's folder.
+
+``signoff run signoff/fde_gated.toml --release`` on run 7 in the project's
+folder gave ``SIGNOFF PASS fde_gated: 31 passed`` in 34 minutes 43 seconds,
+sharing the machine with the clean clone's flow. The release bars count
+the design's own bench alone for coverage and mutants (lines 99.3%,
+branches 98.9%, mutants 27 of 30 and 18 of 20). The layer plan, a key of
+the project's own in the pending list, is not judged by the command and
+stays open.
 
 Release 1.1
 ===========
