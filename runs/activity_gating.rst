@@ -186,6 +186,14 @@ section gate, 13 cells. The freeze enable reaches every clock gate with
 Sign-off
 ========
 
+The first whole run on run 7 passed 29 checks and failed two: faults,
+whose copies of the project lacked the built files over 1 MB once the
+build folder passed 3 GB, and record, which had no rows for
+``fde_gated`` yet. Commit ``0c03316`` names each fault's files and records
+the rows; ``--release`` then gave ``SIGNOFF PASS fde_gated: 31 passed``,
+and a clean clone's ``make signoff`` ``SIGNOFF PASS fde_gated: 30 passed``
+(lock not applicable there), with every DEF equal byte for byte.
+
 .. list-table::
    :header-rows: 1
 
