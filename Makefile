@@ -224,10 +224,11 @@ leakage-report:
 POWER_SIGNOFF_DIR ?= build/signoff/fde_eco
 POWER_REPORT ?= $(BUILD_DIR)/reports/power_report.txt
 POWER_LIMITS ?= signoff/fde.limits.toml
+POWER_DESIGN ?= design.json
 
 power-report:
 	@rm -f $(POWER_REPORT)
-	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --limits $(POWER_LIMITS) \
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --limits $(POWER_LIMITS) --design $(POWER_DESIGN) \
 	  --out $(POWER_REPORT) $(LAYOUT_LEFS) $(RVT_LEF)
 
 # hand-off views: GDS, LEF, a Liberty view for each mode and corner, SPEF
@@ -545,3 +546,43 @@ gated-early: gated-ci-flow
 
 gated-reset-sim: gated-rtl
 	$(GATED_MAKE) reset-sim
+
+# the workload run's timeline under the locked testbench (a probe bound
+# into the design), and the power windows held to it
+WINDOW_DIR ?= build/power_window
+WINDOW_RTL ?= $(RTL_FILES)
+WINDOW_LINE ?= signoff/power_line.toml
+WINDOW_IDLE ?= signoff/power_idle.toml
+WINDOW_PROBE = tests/power_window/fde_window_probe.sv
+
+.PHONY: power-window
+$(WINDOW_DIR)/obj/fde_tb: $(WINDOW_RTL) $(SIM_MODELS) $(KIT_CELLS) tb/fde_tb.sv $(WINDOW_PROBE)
+	@mkdir -p $(WINDOW_DIR)
+	verilator --binary --timing -j 8 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module fde_tb -Mdir $(WINDOW_DIR)/obj -o fde_tb $(KIT_CELLS) $(SIM_MODELS) $(WINDOW_RTL) tb/fde_tb.sv \
+	  $(WINDOW_PROBE) > $(WINDOW_DIR)/compile.log 2>&1 || { tail -30 $(WINDOW_DIR)/compile.log; exit 1; }
+
+$(WINDOW_DIR)/workload.log: $(WINDOW_DIR)/obj/fde_tb
+	$< +test=workload +seed=1 +period_ns=0.888 > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+power-window: $(WINDOW_DIR)/workload.log
+	python3 scripts/power_window.py --log $< --period-ns 0.888 --case-config tests/cases/workload/config.hex \
+	  $(foreach config,$(WINDOW_LINE),--line $(config)) --idle $(WINDOW_IDLE)
+
+# power and static drop of each release's layout on the line-rate and
+# idle windows: one-off runs of the power and ir checks, each with its
+# own folder; make -j2 power-windows runs two at a time
+POWER_RELEASES = 1.0 1.1 1.2
+power_vars_1.0 = -D design=design.json -D layout=build/fde/final -D synth=build/fde/synth/fde.v
+power_vars_1.1 = -D design=design.json -D layout=build/fde_eco/final -D synth=build/fde/synth/fde.v
+power_vars_1.2 = -D design=design_gated.json -D layout=build/fde_gated_eco/final -D synth=build/fde_gated/synth/fde.v
+POWER_WINDOW_RUNS = $(foreach release,$(POWER_RELEASES),$(foreach window,line idle,power-$(window)-$(release)))
+
+.PHONY: power-windows $(POWER_WINDOW_RUNS)
+power-windows: $(POWER_WINDOW_RUNS)
+
+$(POWER_WINDOW_RUNS): power-%:
+	signoff run signoff/power_$(word 1,$(subst -, ,$*)).toml --only power,ir -j 4 \
+	  -D release=$(word 2,$(subst -, ,$*)) $(power_vars_$(word 2,$(subst -, ,$*))) \
+	  --out build/signoff/power_$(subst -,_,$*)

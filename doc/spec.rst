@@ -747,6 +747,61 @@ accesses it.
    * - weight banks, write
      - the weight calculator's write valid with its bank
 
+Power workload
+==============
+
+Power and static drop are judged on the testbench's workload run (seed 1,
+clock period 0.888 ns, ``soft_ready`` random within the interface's
+limits), on the final netlist. The run first loads the configuration and
+the 256 reference words over the ring, which at one frame per 10 ns ring
+cycle takes until 46,878 ns. The samples then arrive at line rate (0.4433
+a cycle) from 47,006 to 66,395 ns, in three packets of 16 blocks each,
+with training over four blocks. The last soft value leaves at 67,385 ns,
+and the run ends with ring reads of the monitors at 68,728 to 68,923 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Time (ns)
+     - Cycles
+     - Content
+   * - line rate
+     - 47,640 to 67,390
+     - 22,241
+     - all 48 block starts (the first at 47,652.3 ns) and all 5,760 soft
+       values (the last at 67,385.4 ns), no ring frame
+   * - idle
+     - 5,000 to 45,000
+     - 45,045
+     - configured (``CTRL`` and ``N0`` written), the ring writing the
+       reference memory (2,668 ring frames), no sample
+   * - whole run
+     - 0 to 68,923
+     - 77,616
+     - everything above, reset and the closing ring reads included
+
+In the line-rate window the blocks start on average every 448.9 cycles
+against 432.7 at line rate. The difference comes from the packets' starts,
+where block 0 waits for 256 samples instead of 192, and from frozen
+cycles. Of the 48 blocks, 12 are training blocks, 6 write the trained
+weights without sending soft values, 3 send the first soft values and 27
+are tracking blocks with LMS updates, so the window stands for back-to-back
+short packets, with the tracking blocks in the majority and the
+preamble's training in the remainder. A packet that is longer than the
+workload's spends a larger share of its time in tracking, where every unit
+works. The window starts 12 ns before the first block and ends 5 ns after
+the last soft value, within one line-rate block period on each side, so
+that the pipeline's fill and drain are in it and the idle tail is not.
+Both windows are fixed times, because the testbench prints no figure for
+them, and ``make power-window`` holds them to the run's timeline. It
+builds the testbench with a probe bound into the design that prints the
+time of every sample, block start, soft value and ring frame, and fails
+when a block start or a soft value falls outside the line-rate window,
+when a ring frame falls in it, when either end lies more than a
+line-rate block period from the traffic, or when the idle window holds a
+sample.
+
 Units
 =====
 

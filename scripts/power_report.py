@@ -281,6 +281,8 @@ def main():
     parser.add_argument("--signoff", required=True, type=pathlib.Path, help="output folder of a sign-off run")
     parser.add_argument("--limits", required=True, type=pathlib.Path, help="limits file with power.macro_mw")
     parser.add_argument("--out", type=pathlib.Path, help="file for a copy of the report")
+    parser.add_argument("--design", type=pathlib.Path,
+                        help="design.json, whose first clock gives the period when the run has no timing figures")
     parser.add_argument("lefs", nargs="+", type=pathlib.Path, help="LEF files of every cell and macro")
     args = parser.parse_args()
 
@@ -288,7 +290,7 @@ def main():
         report = json.loads((args.signoff / "report.json").read_text())
         figures = report.get("figures", {})
         needed = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
-                  "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "workload_ns", "period_clk_ns"]
+                  "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "workload_ns"]
         if missing := [name for name in needed if not isinstance(figures.get(name), (int, float))]:
             raise ReportError(f"report.json lacks the figures {', '.join(missing)}")
         macro_mw = tomllib.loads(args.limits.read_text()).get("power", {}).get("macro_mw", {})
@@ -333,7 +335,14 @@ def main():
                 raise ReportError(f"{figure} is {figures[figure]:.3f} mW, the instances give {value:.3f} mW")
 
         # block period of the workload, from the first-value register
-        period_ns = figures["period_clk_ns"]
+        if isinstance(figures.get("period_clk_ns"), (int, float)):
+            period_ns = figures["period_clk_ns"]
+            period_from = "period_clk_ns of the run's timing"
+        elif args.design:
+            period_ns = json.loads(args.design.read_text())["clocks"][0]["period_ns"]
+            period_from = f"the first clock of {args.design}, since the run has no timing figures"
+        else:
+            raise ReportError("report.json lacks period_clk_ns (a run without timing): give --design")
         block = [name for name in cells if BLOCK_REGISTER.fullmatch(name)]
         if len(block) != 1:
             raise ReportError(f"{len(block)} instances match {BLOCK_REGISTER.pattern}, not one")
@@ -355,7 +364,8 @@ def main():
                 pin_rows.append([f"{name}.{pin}", f"{toggles:.5g}", f"{toggles / 2:.5g}", f"{edges_per_cycle:.3f}",
                                  f"{edges_per_cycle * block_cycles:.1f}", f"{edges_per_cycle * LINE_RATE_CYCLES:.1f}",
                                  f"{instances[name][1][0] * 1e3 / len(clocks[name]):.3f}"])
-    except (ReportError, OSError, UnicodeDecodeError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
+    except (ReportError, OSError, UnicodeDecodeError, json.JSONDecodeError, tomllib.TOMLDecodeError, KeyError,
+            IndexError) as error:
         print(f"FAIL: {error}", file=sys.stderr)
         sys.exit(1)
 
@@ -394,7 +404,8 @@ def main():
                                           "edges/line-rate block", "internal mW/pin"], pin_rows,
                     f"Over the workload a block starts every {block_cycles:.1f} cycles ({blocks:.0f} pulses of "
                     f"{pulse_pin} in {figures['workload_ns'] / 1e3:.1f} us), {block_cycles / LINE_RATE_CYCLES:.2f} "
-                    f"times the {LINE_RATE_CYCLES} cycles of line rate.")
+                    f"times the {LINE_RATE_CYCLES} cycles of line rate. The clock period of {period_ns} ns is "
+                    f"{period_from}.")
 
     where = "added on top of instances.tsv" if on_top else "already within instances.tsv"
     output += ["Total", "",
