@@ -42,13 +42,17 @@ gives its ports and registers.
 
 Releases 1.0 and 1.1 pass the sign-off command, whose verdicts are in the
 run records *Leakage recovery on run 4 (run 5)* and *Sign-off of run 4*;
-release 1.2's verdict is below. No release is signed off against the specification's layer plan, which keeps M1 to
-M7 for signals. The grid reaches the rails through M7 risers that take
-10,136 um2 of M7 (40.8% of the core), because the best grid on M8 and M9
-alone dropped 7.07% (VDD) and 5.80% (VSS) at sign-off against the 3% limit
-(run record *Power grid on M8 and M9*). The sign-off command does not
-judge the layer plan, and the item stays open in its pending list under
-``layer_plan``.
+release 1.2's verdict is below. After release 1.2 moved the design file
+into each configuration and named the files of the planted faults, both
+earlier configurations were run whole again on their own layouts at commit
+``a254efb`` and gave ``SIGNOFF PASS fde_eco: 31 passed`` and ``SIGNOFF
+PASS fde: 30 passed``. No release is signed off against the
+specification's layer plan, which keeps M1 to M7 for signals. The grid
+reaches the rails through M7 risers that take 10,136 um2 of M7 (40.8% of
+the core), because the best grid on M8 and M9 alone dropped 7.07% (VDD)
+and 5.80% (VSS) at sign-off against the 3% limit (run record *Power grid
+on M8 and M9*). The sign-off command does not judge the layer plan, and
+the item stays open in its pending list under ``layer_plan``.
 
 Release 1.2
 ===========
@@ -59,12 +63,32 @@ only when its port is accessed (specification, Activity gating). The RTL
 in ``rtl/`` stays frozen; the change is the patch ``eco/activity_gating.patch``,
 which make applies to a copy. Its reason was release 1.1's power report:
 the nine memories' clock pins took 46.6 of the 87.75 mW at TT on the
-workload, with an edge in every cycle. The patched RTL is laid out afresh
-with release 1.1's outline, pins, macro places, trunk, grid and scan plan,
-and release 1.1's leakage recovery runs on its routed database (run record
-*Activity gating, release 1.2 (run 7)*). The transfers at the ports are
-those of release 1.1 in every cycle, and the interface, the testbench and
-the chip's integration stand unchanged.
+whole workload run, with an edge in every cycle. The patched RTL is laid
+out afresh with release 1.1's outline, pins, macro places, trunk, grid and
+scan plan, and release 1.1's leakage recovery runs on its routed database
+(run record *Activity gating, release 1.2 (run 7)*). The transfers at the
+ports are those of release 1.1 in every cycle, and the interface, the
+testbench and the chip's integration stand unchanged.
+
+The leakage recovery of release 1.2 runs in ``func`` alone. With both
+modes loaded in one session, the flow's timer took a ring-node register as
+the port budgets' reference, as it had on release 1.1's layout. Every
+check and hand-off view is now made one mode a session, as sign-off times
+them.
+
+.. image:: fde_units.png
+   :alt: placement of the block by unit, west edge on the left
+
+The picture shows the placement of run 7 (layout of commit ``15d7c8a``) by
+unit, drawn from the routed DEF by ``make picture-units``. Each top-level
+unit has its own colour, the nine memories are outlined and named, spare
+cells are black and cells inserted by the flow are grey. Synthesis
+flattens the design and a logic cell takes the unit of the registers that
+it feeds, so unit borders are close but not exact. The samples enter the
+forward FFT at the west end, the estimator and the weights follow in the
+middle, and the equalized blocks leave the inverse FFT at the east end.
+The tracking FFT lies in the south of the eastern half, below the weight
+calculator.
 
 Targets and results
 -------------------
@@ -74,18 +98,18 @@ Targets and results
 
    * - Target
      - Required
-     - Release 1.1
-     - Release 1.2
+     - Release 1.1 (run 5)
+     - Release 1.2 (run 7)
      - Run
-   * - power at TT on the workload
+   * - power at TT, whole workload run
      - at most 62 mW
      - 87.75 mW
-     - 35.06 mW
+     - 35.06 mW (memories 24.16 mW, 18 of it counted at 2 mW each)
      - sign-off goal, run 7
    * - leakage (``leakage_power_mw``)
      - at most 1.2315 mW
      - 1.2228 mW
-     - 1.2257 mW
+     - 1.2257 mW (cells 52.5 uW)
      - sign-off goal, run 7
    * - transfers at the ports
      - as release 1.1
@@ -117,6 +141,11 @@ Targets and results
      - 41.7 ps at SS, 32.8 ps at FF
      - 43.9 ps at SS, 27.4 ps at FF
      - ``make clock-skew`` on run 7
+   * - clock insertion, mean
+     - (for the chip's balancing)
+     - 328.2 ps at SS, 210.0 ps at FF
+     - 324.6 ps at SS, 205.3 ps at FF
+     - ``make clock-skew`` on run 7
    * - port registers from the mean clock arrival
      - 30 ps
      - 21.6 ps
@@ -146,7 +175,7 @@ Targets and results
 Power by kind
 -------------
 
-.. list-table:: Power at TT on the sign-off workload (mW, ``make power-report``)
+.. list-table:: Power at TT, whole workload run (mW, ``make power-report``)
    :header-rows: 1
 
    * - Kind
@@ -216,6 +245,8 @@ Open items of release 1.2
   release.
 - The drop was read on the workload, which runs at 0.27 of line rate. The
   grid on M8 and M9 alone was not tried again (design review A4).
+- The points in the integration notes (Points for the chip) stay for the
+  chip to check.
 - The open items of releases 1.1 and 1.0 stand, the layer plan among them.
 
 Release sign-off
@@ -238,11 +269,14 @@ check had nothing to compare in a clone outside the project's folder.
 
 ``signoff run signoff/fde_gated.toml --release`` on run 7 in the project's
 folder gave ``SIGNOFF PASS fde_gated: 31 passed`` in 34 minutes 43 seconds,
-sharing the machine with the clean clone's flow. The release bars count
-the design's own bench alone for coverage and mutants (lines 99.3%,
+sharing the machine with the clean clone's flow. A first whole run had
+failed only on the planted faults' missing files and the empty record,
+both fixed in ``0c03316``. The release bars count the design's own bench
+alone for coverage and mutants (lines 99.3%,
 branches 98.9%, mutants 27 of 30 and 18 of 20). The layer plan, a key of
 the project's own in the pending list, is not judged by the command and
-stays open.
+stays open. The verdict of release 1.2 is SIGNOFF PASS, not signed off
+against the layer plan.
 
 Release 1.1
 ===========
@@ -265,12 +299,12 @@ Targets and results
 
    * - Target
      - Required
-     - Release 1.0
-     - Release 1.1
+     - Release 1.0 (run 4)
+     - Release 1.1 (run 5)
      - Run
-   * - leakage of the cells at TT on the workload
+   * - leakage of the cells at TT, whole workload run
      - at most 71.5 uW (half of release 1.0's)
-     - 143.1 uW
+     - 143.1 uW (memories 1,160 uW apart, an estimate)
      - 62.7 uW
      - sign-off goal, run 5
    * - core clock at SS, OCV 5%, 27 ps uncertainty
@@ -298,26 +332,60 @@ Targets and results
      - 21.6 ps
      - 21.6 ps
      - sign-off, run 5
+   * - clock insertion, mean
+     - (for the chip's balancing)
+     - 328.4 ps at SS, 210.1 ps at FF
+     - 328.2 ps at SS, 210.0 ps at FF
+     - ``make eco-clock-skew``, run 5
    * - throughput, tracking latency
      - 256 cycles, at most 1,200
      - 256, 1,142
      - 256, 1,142
      - sign-off bench
+   * - bit-exact outputs under back-pressure
+     - every value
+     - 12 of 12 bench runs, and on the gate netlists from random starts
+     - the same
+     - sign-off bench
    * - static drop per rail
      - 3%
+     - 2.46% on the worse rail
      - 2.46%
-     - 2.46%
+     - sign-off, run 5
+   * - power at TT, whole workload run
+     - (reported)
+     - 88.26 mW, 7.9 mW of it in the clock network
+     - 87.75 mW, 7.9 mW in the clock network
      - sign-off, run 5
    * - SLVT share of placed cells
      - at most 32%
      - 7.7%
      - 2.7%
      - ``make slvt-share-eco``, run 5
-   * - die area
-     - at most 25,600 um2
-     - 25,549 um2
-     - 25,549 um2
+   * - outline, starting utilization
+     - 4:1, 52%, die at most 25,600 um2
+     - core 315.36 x 78.84 um, die 319.68 x 79.92 um (25,549 um2), 52.1%
+       at start, 60.4% routed
+     - the same (frozen)
      - sign-off goal, run 5
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, power M8, M9 and M7 risers (open)
+     - the same (frozen)
+     - run 5
+   * - scan
+     - 16 chains, balanced
+     - 16 chains of 1,050 to 1,051 flops, ordered by clock leaf, all
+       flushed on the routed netlist
+     - the same, flushed on the new netlist
+     - ``make scan-sim``, run 5
+   * - size
+     - about 52,000 placed cells
+     - 59,442 synthesized, 66,104 placed, 63,435 without the 2,669 hold
+       buffers (27% and 22% over the estimate), spare cells apart (288
+       cells, 37.8 um2)
+     - the same (frozen)
+     - run 5
    * - DRC, LVS, routing
      - clean
      - clean
@@ -327,7 +395,7 @@ Targets and results
 Leakage by flavour
 ------------------
 
-.. list-table:: Leakage of the cells at TT on the sign-off workload (uW)
+.. list-table:: Leakage of the cells at TT, whole workload run (uW)
    :header-rows: 1
 
    * - Flavour
@@ -360,8 +428,8 @@ At SS (100 C) the flow's power report, which averages the cells' states,
 gives 1,047 uW for the cells of release 1.0 and 488 uW for those of
 release 1.1. The nine memories add 1,160 uW at every corner, from
 typical views only, so that figure is an estimate. Power at TT on the
-workload fell from 88.26 mW to 87.75 mW; the dynamic part went from 86.96
-mW to 86.53 mW.
+whole workload run fell from 88.26 mW to 87.75 mW; the dynamic part went
+from 86.96 mW to 86.53 mW.
 
 Views and integration
 ---------------------
@@ -378,9 +446,9 @@ Open items of release 1.1
 
 - The 698 endpoints within 20 ps of zero at SS leave little slack to a
   later change of the logic.
-- Cells on port paths, the clock network and the cells whose RVT twin
-  lacks arcs at FF kept their flavour; no swap back to a faster flavour
-  was tried.
+- The 907 cells on port paths, the clock network and the 897 cells whose
+  RVT twin lacks arcs at FF kept their flavour; no swap back to a faster
+  flavour was tried.
 - The open items of release 1.0 below stand.
 
 Release sign-off
@@ -407,7 +475,9 @@ the clean clone's flow and a CI run shared the machine. An earlier clean
 clone of ``427015f`` had rebuilt both layouts byte for byte and stopped
 at the leakage report, whose SPEF of release 1.0 the stage had not yet
 asked for; ``fd45ffd`` mends that. The commits after ``5cdc471`` change
-documents only.
+documents only. The ``make signoff`` of that time is ``make signoff-1.1``
+now. The verdict of release 1.1 is SIGNOFF PASS, not signed off against
+the layer plan.
 
 Release 1.0
 ===========
@@ -438,7 +508,7 @@ Targets and results
      - sign-off, run 4
    * - skew in the core domain, every corner
      - 80 ps
-     - 41.6 ps at SS, 32.7 ps at FF
+     - 41.6 ps at SS, 32.7 ps at FF, memory clock pins included
      - ``make clock-skew``, run 4
    * - port registers from the mean clock arrival
      - 30 ps
@@ -452,9 +522,18 @@ Targets and results
      - at most 1,200 cycles
      - 1,142 cycles
      - sign-off bench
+   * - bit-exact outputs under back-pressure
+     - every value
+     - 12 of 12 bench runs, and on the gate netlists from random starts
+     - sign-off bench
    * - static drop per rail
      - 3%
-     - 2.46% on the worse rail
+     - 2.46% on the worse rail, 2 mW per macro, bumps at 40 um assumed
+     - sign-off, run 4
+   * - power at TT, whole workload run
+     - (reported)
+     - 88.3 mW, 64.6 mW of it in the memories (an estimate from their
+       typical views) and 7.9 mW in the clock network
      - sign-off, run 4
    * - SLVT share of placed cells
      - at most 32%
@@ -462,11 +541,13 @@ Targets and results
      - ``make slvt-share-final``, run 4
    * - die area at 52% starting utilization, 4:1
      - at most 25,600 um2
-     - 25,549 um2 (319.68 x 79.92 um)
+     - 25,549 um2 (319.68 x 79.92 um), core 315.36 x 78.84 um, 52.1% at
+       start, 60.4% routed
      - sign-off goal, run 4
    * - scan
      - 16 balanced chains
-     - 16 chains of 1,050 to 1,051 flops, flushed on the routed netlist
+     - 16 chains of 1,050 to 1,051 flops, ordered by clock leaf, flushed
+       on the routed netlist
      - ``make scan-sim``, run 4
    * - DRC, LVS, routing
      - clean
@@ -474,16 +555,15 @@ Targets and results
      - sign-off, run 4
    * - size
      - about 52,000 placed cells
-     - 66,104 placed (63,435 without hold buffers), 59,442 synthesized
+     - 66,104 placed (63,435 without the 2,669 hold buffers), 59,442
+       synthesized, 27% and 22% over the estimate
      - run 4 (over the estimate, see below)
    * - layers
      - signals M1 to M7, power M8 and M9
-     - power also on M7 risers
+     - signals M2 to M7, power also on M7 risers
      - run 4 (open, see below)
 
-Power at TT on the sign-off workload is 88.3 mW, 64.6 mW of it in the
-memories (an estimate from their typical views) and 7.9 mW in the clock
-network. The clock reaches the registers 328.4 ps after the ``clk`` pin at
+The clock reaches the registers 328.4 ps after the ``clk`` pin at
 SS and 210.1 ps at FF (mean, ``make clock-skew``). The block holds 24
 spare-cell groups for metal-only changes, 288 cells and 37.8 um2, apart
 from the figures above.
@@ -528,18 +608,24 @@ Open items and estimates
 
 - The grid keeps M7 risers under the M8 and M9 straps (10,136 um2 of M7),
   so the release is not signed off against the layer plan. A grid on M8
-  and M9 alone routed clean but dropped 5.7% to 7.1% from 40 um bumps (run
-  record *Power grid on M8 and M9*).
+  and M9 alone routed clean with 1% of M7 for via landings but dropped
+  5.7% to 7.1% from 40 um bumps (run record *Power grid on M8 and M9*).
+  That grid stays available as ``flow/pdn_stacks.tcl`` for a denser bump
+  plan, and ``make check-floorplan`` prints the supply metal of each
+  layer.
 - The drop analysis assumes power bumps at a 40 um pitch for each supply,
   which the chip's bump plan must confirm. The 3% is the block's own
   share, from its M9 straps down.
 - The memories have typical-only timing and power views, so their paths,
   the power and the drop near them are estimates.
 - The block is 27% over the 52,000 placed cells first estimated, and a
-  128-point transform would still be over it (run record *Size by unit
-  and transform length*).
-- The clock trunk lengthened the insertion by 33 ps at SS, against half
-  the hold buffers (run record *Clock trunk and scan order*).
+  128-point transform would still need about 62,900 placed cells (run
+  record *Size by unit and transform length*), so ``FFT_LEN`` stays at
+  256.
+- The clock trunk lengthened the insertion at SS by 33 ps, from 295 ps to
+  328 ps, since the clock must reach the middle of the strip before it
+  splits. It halved the hold buffers (run record *Clock trunk and scan
+  order*).
 - Two mutants survive with written reasons (run record *Mutants and
   their survivors*).
 - The Liberty views time ``func`` only; in ``shift`` the chip times the
@@ -558,4 +644,5 @@ passed``, the record check within 2% of every recorded figure. Its final
 DEF equals that of run 4 byte for byte. On that layout ``signoff run
 signoff/fde.toml --release`` gave ``SIGNOFF PASS fde: 30 passed`` in
 30 minutes 43 seconds, with nothing open. The commits after
-``e8cdf4d`` change documents only.
+``e8cdf4d`` change documents only. The verdict of release 1.0 is SIGNOFF
+PASS, not signed off against the layer plan.
