@@ -7,7 +7,8 @@ and who read only the requirements and the plan. Each finding below is a
 case that failed on the plan as first written, the fix that the plan or the
 specification took, and the test or run that covers it. A second reading of
 the plan added R10 to R13, and the review of release 1.2's activity
-gating added A1 to A4. No requirement was eased.
+gating added A1 to A4. The review of release 1.3's memory access per word
+added W1 to W4. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,49 @@ gating added A1 to A4. No requirement was eased.
      - No retry. The M7 risers stay and the layer plan stays open
        (``layer_plan`` in the sign-off's pending list).
      - Release 1.2's drop on its own grid from its sign-off.
+   * - W1
+     - medium
+     - With each memory gate enabled by its port's access enable, the
+       freeze enable reaches 14 more gate enables. Such an enable is
+       checked at the gate's clock pin, which sees the clock a gate delay
+       before the macro's pin, so the path has less time than the one to
+       the macro's enable, against the plan's claim. This reverses A3 for
+       power at line rate.
+     - The specification states the comparison with the section gates'
+       enables and the rule that a port whose gate enable fails at SS keeps
+       its request as the enable.
+     - Placed and routed timing at SS of every memory gate enable
+       (``make paths``, excerpt "Memory gate enables"), and the sign-off's
+       setup in ``func`` at SS.
+   * - W2
+     - low
+     - The specification still gave the requests as the gate enables
+       (Memory clocks), about 760 gates on the freeze enable (Clocking),
+       and 16 cycles between an estimate read and write (interface), where
+       release 1.3 has 15.
+     - Both documents name release 1.3's access enables, the 14 further
+       gates and the 15 cycles.
+     - Activity bench: every memory pin has an edge exactly when its port
+       is accessed, or while ``scan_en`` is high.
+   * - W3
+     - low
+     - The expected saving counted every clock edge alike. If an edge
+       without an access costs nothing, the saving is 5.2 mW, not 8.0 mW,
+       and the result lies between 56.7 and 59.4 mW, unmeasured.
+     - The power goal is judged by the sign-off on the line-rate window of
+       the final netlist, and the power report gives memory power per pin
+       against its edges.
+     - Sign-off power and drop of release 1.3 on the line-rate window, with
+       ``make power-window``.
+   * - W4
+     - low
+     - The plan said that a core reset between the two values of a pair
+       leaves the word unwritten. In the cycle in which the reset reaches
+       the units ``run`` is high, so a pair whose odd value is at the write
+       stage is written whole.
+     - The specification says that the word stays unwritten only if the
+       reset acts before the odd value reaches the write stage. Either
+       outcome is harmless, since every packet's block 0 rewrites the
+       estimate.
+     - Lockstep bench, scenario ``corereset`` under several seeds, with the
+       reset at random cycles in mid-traffic.

@@ -269,8 +269,9 @@ Requests that meet
    * - weight write by block ``k`` and weight read by block ``k + 1``
      - Never in one cycle on one word: the block start rule.
    * - estimate write and read
-     - Never on one word in one cycle: they are 16 cycles apart in one block,
-       and blocks start at least 256 cycles apart.
+     - Never on one word in one cycle: they are 16 cycles apart in one block
+       (15 from release 1.3, which writes a word with its odd bin), and
+       blocks start at least 256 cycles apart.
    * - spectrum store read and write
      - The read goes first; the write follows in the next cycle.
    * - input buffer read of the word being packed

@@ -717,7 +717,8 @@ enable is the owning unit's access request for the coming edge, taken from
 registers and never from ``run``, so the freeze enable reaches no more
 endpoints than in release 1.1. The macros' own enables keep ``run`` and the
 ``scan_en`` mask, so a frozen cycle may clock an idle macro but never
-accesses it.
+accesses it. Release 1.3 enables these gates by the ports' access enables
+instead (Memory access per word).
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +747,91 @@ accesses it.
      - the forward FFT's output valid with the block's bank
    * - weight banks, write
      - the weight calculator's write valid with its bank
+
+Memory access per word
+----------------------
+
+Release 1.3 accesses each memory word once where release 1.2 accessed it
+once for each of its two values, and clocks a memory port only in the
+cycles in which it is accessed. The ports' transfers stay those of release
+1.1, as for the activity gating, and the change is a second patch in
+``eco/``, applied after the activity gating's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory port
+     - Release 1.2
+     - Release 1.3
+   * - forward and inverse delay memories, write
+     - one 24-bit half a cycle, by the write mask
+     - the value of the even pointer waits in a pair register, and the
+       word is written whole in the cycle of the odd pointer
+   * - estimator memory, write
+     - one bin (32 bits) a cycle at stage 16, by the write mask
+     - the even bin waits in a pair register, and the word is written
+       whole at stage 16 of the odd bin
+   * - weight banks, write
+     - one bin a cycle, by the write mask
+     - the even bin waits in a pair register in the weight calculator,
+       and the word is written whole with the odd bin
+   * - weight banks, read
+     - one read for each position
+     - one read at each even position; the odd position takes the same
+       word, which the macro holds until its next read
+   * - every memory clock pin
+     - a gate enabled by the port's request, so frozen cycles clock a
+       requesting port without accessing it
+     - a gate enabled by the port's access enable (the macro's enable
+       before the scan mask), so the pin has an edge exactly when the
+       port is accessed, and while ``scan_en`` is high
+
+A pair register is loaded only in the cycle of an even value, from the
+unit's section clock, so it holds through frozen cycles, and the word is
+written in the next unfrozen cycle with both halves. The write of a word
+therefore happens one unfrozen cycle later than the write of its first
+half did.
+
+In a delay memory the pointer runs on the section's clock, so a block may
+start at an odd pointer. A word is written when either of its two values
+is valid, and the other half then takes a value that no read uses, because
+the delay line's output for an invalid input is never valid. The delay
+memory reads the word after next in the cycle of an odd pointer, so the
+word written in that cycle is never the word read, and a word is read 124
+pointer steps after its write.
+
+The estimator and the weight calculator see every block as positions 0 to
+255 in consecutive unfrozen cycles, so their values always come in pairs.
+A core reset that reaches the units before the odd value reaches the
+write stage leaves the word unwritten. (In the cycle in which the reset
+reaches the units ``run`` is high, so a pair whose odd value is then at
+the write stage is still written whole.)
+Nothing reads it before it is written again, because block 0 of every
+packet writes the whole estimate, and the weights that a block reads were
+written by whole blocks. The estimator reads word ``w`` at stage 2 of
+position ``2w`` and writes it at stage 16 of position ``2w + 1``. In the
+cycle of a write stage 2 holds an odd position, which reads nothing, or a
+position of the next block, which starts at least 256 cycles later.
+
+For the weight banks a block writes word ``w`` at unfrozen cycle
+``t0 + 888 + 2w`` and the next block reads it at ``t0 + T1 + 279 + 2w``,
+so the two meet only for ``T1 = 609``, which the block start rule already
+excludes. For ``T1`` of 608 or less the read comes first, and for 610 or
+more the write, so the outcome is that of release 1.2 outside the
+excluded counts.
+
+The access enable of a port is a function of registers and ``run``, as
+the macro's enable pin already was, so the freeze enable now reaches the
+14 memory clock gates whose ports are frozen with their unit. A gate's
+enable is checked at the gate's own clock pin, which sees the clock one
+gate delay before the macro's pin, so these paths have less time than
+those to the macros' enables. They are judged like the section gates'
+enables, at SS in ``func`` with extracted parasitics, and a port whose
+gate enable fails there keeps its request as the enable. The input
+buffer's write side is never frozen, and its gate keeps ``write_pending``.
+A ring access to the reference memory is an access like a training read:
+its gate opens in the cycle in which the estimator takes the access,
+whether or not the estimator's section holds a block.
 
 Power workload
 ==============
@@ -989,7 +1075,8 @@ uncertainty and the flops' overhead. Each pipeline stage of the data path
 holds at most one multiplier or one add with rounding and saturation. The
 freeze enable ``run`` comes from ``ready_q`` on the south edge and reaches
 the enables of about 760 clock gates and the memory enables within one
-period through its own buffer tree.
+period through its own buffer tree. From release 1.3 it also reaches the
+enables of 14 memory clock gates (Memory access per word).
 
 Scan and test
 =============
