@@ -225,10 +225,12 @@ POWER_SIGNOFF_DIR ?= build/signoff/fde_eco
 POWER_REPORT ?= $(BUILD_DIR)/reports/power_report.txt
 POWER_LIMITS ?= signoff/fde.limits.toml
 POWER_DESIGN ?= design.json
+POWER_NEEDS ?=
 
 power-report:
 	@rm -f $(POWER_REPORT)
 	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --limits $(POWER_LIMITS) --design $(POWER_DESIGN) \
+	  $(if $(POWER_NEEDS),--needs $(POWER_NEEDS)) \
 	  --out $(POWER_REPORT) $(LAYOUT_LEFS) $(RVT_LEF)
 
 # hand-off views: GDS, LEF, a Liberty view for each mode and corner, SPEF
@@ -336,21 +338,25 @@ bench:
 	signoff run signoff/fde.toml --only lock,design,bench --out build/signoff/bench
 
 # what continuous integration runs: every step, then the count of those
-# that passed and failed
-CHECK_STEPS = model-test gated-reset-sim signoff-function lockstep-gated gated-ci-flow gated-scan-sim gated-early
+# that passed and failed, with each step's time
+CHECK_STEPS = model-test words-reset-sim signoff-function lockstep-words words-ci-flow words-scan-sim words-early
+
+# three lanes run side by side, each in the order above: the function
+# sign-off, the steps that share the placed netlist or its simulation
+# cells, and the rest. The RTL copy is built before them, since every
+# lane reads it and its rule empties the folder first.
+CHECK_SHARED = words-rtl
+CHECK_SIGNOFF = $(filter signoff-%,$(CHECK_STEPS))
+CHECK_LAYOUT = $(filter %-reset-sim %-ci-flow %-scan-sim %-early,$(CHECK_STEPS))
+CHECK_OTHERS = $(filter-out $(CHECK_SIGNOFF) $(CHECK_LAYOUT),$(CHECK_STEPS))
+CHECK_LOGS = build/ci
 
 signoff-function:
-	signoff run signoff/fde_gated.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/fde_words.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 check:
-	@passed=0; failed=0; failures=; \
-	for step in $(CHECK_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	echo "check: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" scripts/check_steps.sh $(CHECK_LOGS) "$(CHECK_STEPS)" "$(CHECK_SHARED)" \
+	  "$(CHECK_SIGNOFF)" "$(CHECK_LAYOUT)" "$(CHECK_OTHERS)"
 
 # cells, registers and area of each unit and of each FFT stage, from
 # synthesis with the hierarchy kept
@@ -568,7 +574,7 @@ $(WINDOW_DIR)/workload.log: $(WINDOW_DIR)/obj/fde_tb
 
 power-window: $(WINDOW_DIR)/workload.log
 	python3 scripts/power_window.py --log $< --period-ns 0.888 --case-config tests/cases/workload/config.hex \
-	  $(foreach config,$(WINDOW_LINE),--line $(config)) --idle $(WINDOW_IDLE)
+	  $(foreach config,$(WINDOW_LINE),--line $(config)) --idle $(WINDOW_IDLE) --needs $(WINDOW_DIR)/needs.json
 
 # power and static drop of each release's layout on the line-rate and
 # idle windows: one-off runs of the power and ir checks, each with its
@@ -586,3 +592,56 @@ $(POWER_WINDOW_RUNS): power-%:
 	signoff run signoff/power_$(word 1,$(subst -, ,$*)).toml --only power,ir -j 4 \
 	  -D release=$(word 2,$(subst -, ,$*)) $(power_vars_$(word 2,$(subst -, ,$*))) \
 	  --out build/signoff/power_$(subst -,_,$*)
+
+# release 1.3: memory access per word, a second patch applied after the
+# activity gating's to its own copy of the RTL, laid out in release 1.2's
+# floorplan with its settings, then the leakage recovery on it
+WORDS_PATCH = eco/word_access.patch
+WORDS_RTL_DIR ?= build/rtl_words
+WORDS_BUILD = build/fde_words
+WORDS_ECO = $(WORDS_BUILD)_eco
+WORDS_MAKE = $(MAKE) BUILD_DIR=$(WORDS_BUILD) RTL_FILES="$$(cat $(WORDS_RTL_DIR)/files.txt)" \
+  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(WORDS_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292
+
+$(WORDS_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH) $(WORDS_PATCH)
+	rm -rf $(WORDS_RTL_DIR)
+	mkdir -p $(WORDS_RTL_DIR)
+	cp $(RELEASE_RTL) $(WORDS_RTL_DIR)/
+	patch --quiet --no-backup-if-mismatch --forward -p2 -d $(WORDS_RTL_DIR) < $(GATED_PATCH)
+	patch --quiet --no-backup-if-mismatch --forward -p2 -d $(WORDS_RTL_DIR) < $(WORDS_PATCH)
+	echo $(WORDS_RTL_DIR)/*.sv > $@
+
+.PHONY: words-rtl words-layout words-eco-layout words-checks words-reset-sim lockstep-words words-ci-flow \
+  words-scan-sim words-early words-power-window
+words-rtl: $(WORDS_RTL_DIR)/files.txt
+
+words-layout: $(WORDS_RTL_DIR)/files.txt
+	$(WORDS_MAKE) layout handoff
+
+words-eco-layout: words-layout
+	$(WORDS_MAKE) eco-layout eco-handoff
+
+# the project's own checks of release 1.3, as for release 1.2, and the
+# power windows held to the workload run on its RTL
+words-checks: words-eco-layout
+	$(WORDS_MAKE) eco-checks reset-sim equivalence
+	$(WORDS_MAKE) handoff-check HANDOFF_DIR=$(WORDS_ECO)/handoff HANDOFF_CHECK_WORK=$(WORDS_ECO)/handoff_check
+	$(MAKE) lockstep-words words-power-window
+
+lockstep-words: words-rtl
+	$(MAKE) lockstep GATED_RTL_DIR=$(WORDS_RTL_DIR) LOCKSTEP_DIR=build/lockstep_words
+
+words-power-window: words-rtl
+	$(MAKE) power-window WINDOW_RTL="$$(cat $(WORDS_RTL_DIR)/files.txt)" WINDOW_LINE="signoff/fde_words.toml signoff/power_line.toml"
+
+words-ci-flow: words-rtl
+	$(WORDS_MAKE) ci-flow
+
+words-scan-sim: words-rtl
+	$(WORDS_MAKE) scan-sim SCAN_DIR=$(WORDS_BUILD)/scan
+
+words-early: words-ci-flow
+	signoff run signoff/fde_words.toml --early $(WORDS_BUILD)/3_2_place.def --out build/signoff/early_words
+
+words-reset-sim: words-rtl
+	$(WORDS_MAKE) reset-sim

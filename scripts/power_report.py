@@ -281,6 +281,8 @@ def main():
     parser.add_argument("--signoff", required=True, type=pathlib.Path, help="output folder of a sign-off run")
     parser.add_argument("--limits", required=True, type=pathlib.Path, help="limits file with power.macro_mw")
     parser.add_argument("--out", type=pathlib.Path, help="file for a copy of the report")
+    parser.add_argument("--needs", type=pathlib.Path,
+                        help="word accesses per cycle that the run's window needs, from scripts/power_window.py")
     parser.add_argument("--design", type=pathlib.Path,
                         help="design.json, whose first clock gives the period when the run has no timing figures")
     parser.add_argument("lefs", nargs="+", type=pathlib.Path, help="LEF files of every cell and macro")
@@ -352,6 +354,7 @@ def main():
         block_cycles = 2 / activity[pulse_pin][0] / (period_ns * 1e-9)
         blocks = activity[pulse_pin][0] * figures["workload_ns"] * 1e-9 / 2
 
+        needs = json.loads(args.needs.read_text())["accesses_per_cycle"] if args.needs else {}
         pin_rows = []
         for name in memories:
             if not clocks[name]:
@@ -361,9 +364,13 @@ def main():
                     raise ReportError(f"activity.tcl has no activity for {name}.{pin}")
                 toggles = activity[f"{name}.{pin}"][0]
                 edges_per_cycle = toggles / 2 * period_ns * 1e-9
-                pin_rows.append([f"{name}.{pin}", f"{toggles:.5g}", f"{toggles / 2:.5g}", f"{edges_per_cycle:.3f}",
-                                 f"{edges_per_cycle * block_cycles:.1f}", f"{edges_per_cycle * LINE_RATE_CYCLES:.1f}",
-                                 f"{instances[name][1][0] * 1e3 / len(clocks[name]):.3f}"])
+                if args.needs and f"{name}.{pin}" not in needs:
+                    raise ReportError(f"{args.needs} gives no accesses for {name}.{pin}")
+                need = needs.get(f"{name}.{pin}")
+                pin_rows.append([f"{name}.{pin}", f"{toggles / 2:.5g}", f"{edges_per_cycle:.3f}",
+                                 f"{edges_per_cycle * block_cycles:.1f}", f"{edges_per_cycle * LINE_RATE_CYCLES:.1f}"]
+                                + ([f"{need:.3f}", f"{edges_per_cycle / need:.2f}" if need else "-"] if args.needs else [])
+                                + [f"{instances[name][1][0] * 1e3 / len(clocks[name]):.3f}"])
     except (ReportError, OSError, UnicodeDecodeError, json.JSONDecodeError, tomllib.TOMLDecodeError, KeyError,
             IndexError) as error:
         print(f"FAIL: {error}", file=sys.stderr)
@@ -400,12 +407,16 @@ def main():
                     f"{figures['sequential_power_mw']:.3f} mW and combinational "
                     f"{figures['combinational_power_mw']:.3f} mW.")
 
-    output += table("Memory clock pins", ["memory pin", "toggles/s", "edges/s", "edges/cycle", "edges/block",
-                                          "edges/line-rate block", "internal mW/pin"], pin_rows,
+    need_columns = ["words needed/cycle", "edges/word"] if args.needs else []
+    output += table("Memory clock pins", ["memory pin", "edges/s", "edges/cycle", "edges/block",
+                                          "edges/line-rate block"] + need_columns + ["internal mW/pin"], pin_rows,
                     f"Over the workload a block starts every {block_cycles:.1f} cycles ({blocks:.0f} pulses of "
                     f"{pulse_pin} in {figures['workload_ns'] / 1e3:.1f} us), {block_cycles / LINE_RATE_CYCLES:.2f} "
                     f"times the {LINE_RATE_CYCLES} cycles of line rate. The clock period of {period_ns} ns is "
-                    f"{period_from}.")
+                    f"{period_from}."
+                    + (f" Words needed/cycle are the word accesses that the window's blocks need (from {args.needs}): "
+                       "a read of 4 samples or 2 values a word, a whole-word write, the reference read one bin a "
+                       "word; edges/word is the edges of the pin for each." if args.needs else ""))
 
     where = "added on top of instances.tsv" if on_top else "already within instances.tsv"
     output += ["Total", "",

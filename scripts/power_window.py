@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the power windows of a sign-off configuration to the workload run's timeline."""
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -65,6 +66,41 @@ def phase(tag, train_blocks):
     return "tracking"
 
 
+def accesses(events, tags, window, train_blocks):
+    """Word accesses that the work of the window needs at each memory port."""
+    samples = len(inside(events["sample_ns"], window))
+    needs = {"u_inbuf.u_ram.u_macro.wclk": samples / 4, "u_inbuf.u_ram.u_macro.rclk": 0.0}
+    for name in ["u_fwd_fft", "u_inv_fft"]:
+        needs[f"{name}.u_delay128.u_ram.u_macro.rclk"] = 0.0
+        needs[f"{name}.u_delay128.u_ram.u_macro.wclk"] = 0.0
+    for name in ["u_estimator.u_est_ram.u_macro.rclk", "u_estimator.u_est_ram.u_macro.wclk",
+                 "u_estimator.u_ref_ram.u_macro.clk", "u_spec_store.u_ram0.u_macro.clk",
+                 "u_spec_store.u_ram1.u_macro.clk"] + [f"u_weight_banks.u_bank{bank}.u_macro.{pin}"
+                                                      for bank in (0, 1) for pin in ("rclk", "wclk")]:
+        needs[name] = 0.0
+    for time, tag in zip(events["block_start_ns"], tags):
+        if not window[0] <= time <= window[1]:
+            continue
+        block, number = (tag >> 2) & 31, tag & 3
+        needs["u_inbuf.u_ram.u_macro.rclk"] += 64
+        for name in ["u_fwd_fft", "u_inv_fft"]:
+            needs[f"{name}.u_delay128.u_ram.u_macro.rclk"] += 128
+            needs[f"{name}.u_delay128.u_ram.u_macro.wclk"] += 128
+        needs[f"u_weight_banks.u_bank{number % 2}.u_macro.rclk"] += 128
+        if block >= train_blocks - 1:
+            needs[f"u_weight_banks.u_bank{(number + 1) % 2}.u_macro.wclk"] += 128
+        needs["u_estimator.u_est_ram.u_macro.wclk"] += 128
+        if block > 0:
+            needs["u_estimator.u_est_ram.u_macro.rclk"] += 128
+        if block < train_blocks:
+            needs["u_estimator.u_ref_ram.u_macro.clk"] += 256
+        for store in (0, 1):
+            needs[f"u_spec_store.u_ram{store}.u_macro.clk"] += 64
+            if block < train_blocks or block >= train_blocks + 3:
+                needs[f"u_spec_store.u_ram{store}.u_macro.clk"] += 64
+    return needs
+
+
 def check_line(events, tags, window, period_ns, train_blocks):
     blocks = events["block_start_ns"]
     softs = events["soft_ns"]
@@ -127,6 +163,8 @@ def main():
                         help="configuration with the line-rate window (repeatable)")
     parser.add_argument("--idle", required=True, type=pathlib.Path, help="configuration with the idle window")
     parser.add_argument("--period-ns", required=True, type=float, help="core clock period of the run")
+    parser.add_argument("--needs", type=pathlib.Path,
+                        help="JSON file for the word accesses per cycle that the first line-rate window needs")
     parser.add_argument("--case-config", required=True, type=pathlib.Path, help="config.hex of the workload's case")
     args = parser.parse_args()
     try:
@@ -146,6 +184,11 @@ def main():
     except (WindowError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: {error}")
         sys.exit(1)
+    if args.needs:
+        window = read_window(args.line[0])
+        cycles = (window[1] - window[0]) / args.period_ns
+        needs = {name: count / cycles for name, count in accesses(events, tags, window, train_blocks).items()}
+        args.needs.write_text(json.dumps({"window_ns": window, "accesses_per_cycle": needs}, indent=1) + "\n")
     print("\n".join(line_lines + idle_lines))
     for failure in line_failures + idle_failures:
         print(f"FAIL: {failure}")
