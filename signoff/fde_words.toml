@@ -33,13 +33,14 @@ max = 62.0
 figure = "leakage_power_mw"
 max = 1.2315
 
-# gates open without work and memory pins clocked without an access, which
-# no port shows: the bench attaches to the clock gates and macros, the only
-# instances that keep their names in the mutants' flattened netlist
+# gates open without work, memory pins clocked without an access and
+# words accessed by halves, which no port shows: the bench attaches to the
+# clock gates and macros, the only instances that keep their names in the
+# mutants' flattened netlist
 [[extra_bench]]
 top = "fde_activity_tb"
 files = ["tests/activity/fde_activity_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +ready=random", "+seed=3 +ready=stalls +stall_phase=100"]
+plusargs = ["+seed=1 +words", "+seed=2 +ready=random +words", "+seed=3 +ready=stalls +stall_phase=100 +words"]
 
 # own checks on planted faults, pointed at release 1.3's builds
 [[fault]]                       # a memory moved east of its planned region

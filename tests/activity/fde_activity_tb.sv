@@ -142,21 +142,42 @@ package fde_activity_pkg;
     end
   endfunction
 
-  // macro ports: an edge at the clock pin and whether the macro's own enable was high
+  // macro ports: an edge at the clock pin, whether the macro's own enable
+  // was high, and the access's kind, word and write mask
   string port_name [$];
   bit port_edge [$];
   bit port_access [$];
+  bit port_write [$];
+  logic [7:0] port_address [$];
+  logic [63:0] port_mask [$];
+  logic [63:0] port_word_mask [$];
   longint port_edges [$];
   longint port_accesses [$];
   longint port_idle [$];
+  int port_longest [$];
 
-  function automatic int add_port(input string path);
+  // last word, its time in unfrozen cycles and its run of accesses, per port and kind (read, write)
+  logic [7:0] port_last [$];
+  longint port_last_time [$];
+  int port_run [$];
+
+  function automatic int add_port(input string path, input logic [63:0] word_mask);
     port_name.push_back(design_path(path));
     port_edge.push_back(1'b0);
     port_access.push_back(1'b0);
+    port_write.push_back(1'b0);
+    port_address.push_back('0);
+    port_mask.push_back('0);
+    port_word_mask.push_back(word_mask);
     port_edges.push_back(0);
     port_accesses.push_back(0);
     port_idle.push_back(0);
+    port_longest.push_back(0);
+    repeat (2) begin
+      port_last.push_back('0);
+      port_last_time.push_back(0);
+      port_run.push_back(0);
+    end
     return port_name.size() - 1;
   endfunction
 
@@ -205,18 +226,27 @@ module fde_gate_probe (
 
 endmodule
 
-module fde_macro_port_probe (
+module fde_macro_port_probe #(
+  parameter int ADDRESS_BITS = 8,
+  parameter logic [63:0] WORD_MASK = '0
+) (
   input logic clock,
-  input logic access
+  input logic access,
+  input logic write,
+  input logic [ADDRESS_BITS-1:0] address,
+  input logic [63:0] mask
 );
 
   int id;
 
-  initial id = fde_activity_pkg::add_port($sformatf("%m"));
+  initial id = fde_activity_pkg::add_port($sformatf("%m"), WORD_MASK);
 
   always @(posedge clock) begin
     fde_activity_pkg::port_edge[id] = 1'b1;
     fde_activity_pkg::port_access[id] = access;
+    fde_activity_pkg::port_write[id] = write;
+    fde_activity_pkg::port_address[id] = 8'(address);
+    fde_activity_pkg::port_mask[id] = mask;
   end
 
 endmodule
@@ -267,12 +297,22 @@ bind fde_section_gate fde_section_probe #(.DEPTH(DEPTH)) u_probe (
   .clk(clk), .run(run), .rst(rst), .start(start), .busy(busy), .enable(u_clock_gate.enable)
 );
 bind fde_fft_delay_ring fde_ring_probe u_probe (.clk(clk), .busy(busy));
-bind fakeregfile_128x64 fde_macro_port_probe u_read_probe (.clock(rclk), .access(ren_in));
-bind fakeregfile_128x64 fde_macro_port_probe u_write_probe (.clock(wclk), .access(wen_in));
-bind fakeregfile_64x64 fde_macro_port_probe u_read_probe (.clock(rclk), .access(ren_in));
-bind fakeregfile_64x64 fde_macro_port_probe u_write_probe (.clock(wclk), .access(wen_in));
-bind fakeram7_256x32 fde_macro_port_probe u_port_probe (.clock(clk), .access(ce_in));
-bind fakeram_256x64 fde_macro_port_probe u_port_probe (.clock(clk), .access(ce_in));
+
+// macro ports, with the used bits of each write port's word
+bind fakeregfile_128x64 fde_macro_port_probe #(.ADDRESS_BITS(7)) u_read_probe (
+  .clock(rclk), .access(ren_in), .write(1'b0), .address(raddr_in), .mask(64'd0)
+);
+bind fakeregfile_128x64 fde_macro_port_probe #(.ADDRESS_BITS(7), .WORD_MASK({64{1'b1}})) u_write_probe (
+  .clock(wclk), .access(wen_in), .write(1'b1), .address(waddr_in), .mask(wmask_in)
+);
+bind fakeregfile_64x64 fde_macro_port_probe #(.ADDRESS_BITS(6)) u_read_probe (
+  .clock(rclk), .access(ren_in), .write(1'b0), .address(raddr_in), .mask(64'd0)
+);
+bind fakeregfile_64x64 fde_macro_port_probe #(.ADDRESS_BITS(6), .WORD_MASK({16'd0, {48{1'b1}}})) u_write_probe (
+  .clock(wclk), .access(wen_in), .write(1'b1), .address(waddr_in), .mask(wmask_in)
+);
+bind fakeram7_256x32 fde_macro_port_probe u_port_probe (.clock(clk), .access(ce_in), .write(we_in), .address(addr_in), .mask(64'd0));
+bind fakeram_256x64 fde_macro_port_probe u_port_probe (.clock(clk), .access(ce_in), .write(we_in), .address(addr_in), .mask(64'd0));
 
 module fde_activity_tb;
 
@@ -290,6 +330,16 @@ module fde_activity_tb;
   // one unfrozen cycle from an upstream section's last edge to the
   // downstream start, and the input buffer's word read four samples ahead
   localparam int UPSTREAM_SLACK = 6;
+
+  // with +words the input buffer no longer reads a word that the packing
+  // register still holds, so a block's last read may come a word earlier
+  localparam int WORD_SLACK = 4;
+
+  // a delay memory writes and reads a word again a lap of its pointer later
+  // (128 steps, so 128 or more unfrozen cycles) when a block starts a lap
+  // after the last one's end, so only a repeat within this many unfrozen
+  // cycles counts
+  localparam int REPEAT_WINDOW = 64;
 
   // a reference access ends a few cycles before the ring read that sees busy low
   localparam int RING_SLACK = 64;
@@ -343,8 +393,10 @@ module fde_activity_tb;
   bit random_ready = 1'b0;
   bit stalls = 1'b0;
   int stall_phase = 300;
+  bit words = 1'b0;
 
   initial begin
+    words = $test$plusargs("words");
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     random_ready = $test$plusargs("ready=random");
@@ -403,6 +455,7 @@ module fde_activity_tb;
 
   // reference access over the ring, as evidence of estimator work
   bit ring_access = 1'b0;
+  logic [7:0] ring_bin = 8'h00;
 
   // checks, at the falling edge after each rising one
   longint since_open [fde_activity_pkg::SECTIONS];
@@ -418,6 +471,11 @@ module fde_activity_tb;
   bit checking = 1'b0;
   bit names_checked = 1'b0;
   int inbuf_read_port = -1;
+  int reference_port = -1;
+  longint repeat_checks = 0;
+  longint lap_repeats = 0;
+  longint ring_skips = 0;
+  longint mask_checks = 0;
 
   function automatic void check_names();
     int found [fde_activity_pkg::SECTIONS];
@@ -446,9 +504,24 @@ module fde_activity_tb;
     foreach (found[i]) if (found[i] != 1) fail($sformatf("%0d clock gates for section %s", found[i], fde_activity_pkg::section_key[i]));
     if (run_gates != 1) fail("the output stage's run gate was not found");
     if (entries == 0) fail("no delay-ring entry gate was found");
-    foreach (fde_activity_pkg::port_name[p]) if (fde_activity_pkg::port_name[p] == "u_inbuf.u_ram.u_macro.u_read_probe") inbuf_read_port = p;
+    // the input buffer packs whole words of its own, so no mask check there
+    foreach (fde_activity_pkg::port_name[p]) begin
+      case (fde_activity_pkg::port_name[p])
+        "u_inbuf.u_ram.u_macro.u_read_probe": inbuf_read_port = p;
+        "u_inbuf.u_ram.u_macro.u_write_probe": fde_activity_pkg::port_word_mask[p] = '0;
+        "u_estimator.u_ref_ram.u_macro.u_port_probe": reference_port = p;
+        default: ;
+      endcase
+    end
     if (inbuf_read_port < 0) fail("the input buffer's read port was not found");
     if (fde_activity_pkg::port_name.size() != 15) fail($sformatf("%0d macro ports found, 15 expected", fde_activity_pkg::port_name.size()));
+    if (words) begin
+      int masked;
+      masked = 0;
+      foreach (fde_activity_pkg::port_word_mask[p]) if (fde_activity_pkg::port_word_mask[p] != '0) masked++;
+      if (masked != 5) fail($sformatf("%0d write ports held to whole words, 5 expected", masked));
+      if (reference_port < 0) fail("the reference memory's port was not found");
+    end
 
     // where the RTL's hierarchy stands, its depths must be those derived here
     foreach (fde_activity_pkg::rtl_section[s]) begin
@@ -466,6 +539,53 @@ module fde_activity_tb;
              fde_activity_pkg::ring_name.size());
   endfunction
 
+  // accesses per word: no kind of access repeats its last word, and writes cover the used bits
+  function automatic void check_word(input int p);
+    int slot;
+    string kind;
+    logic [7:0] address;
+    logic [63:0] needed;
+    if (fde_activity_pkg::port_write[p]) kind = "writes";
+    else kind = "reads";
+    address = fde_activity_pkg::port_address[p];
+    slot = 2 * p + (fde_activity_pkg::port_write[p] ? 1 : 0);
+
+    // a ring access to the reference memory may use the bin of the last
+    // access of its kind, so its bin is skipped while the access is pending,
+    // a training read of that bin in the same window included
+    if (p == reference_port && ring_access && address === ring_bin) begin
+      ring_skips++;
+      return;
+    end
+
+    repeat_checks++;
+    if (fde_activity_pkg::port_run[slot] > 0 && address === fde_activity_pkg::port_last[slot]) begin
+      if (unfrozen_cycles - fde_activity_pkg::port_last_time[slot] < REPEAT_WINDOW) begin
+        fde_activity_pkg::port_run[slot]++;
+      end else begin
+        fde_activity_pkg::port_run[slot] = 1;
+        lap_repeats++;
+      end
+    end else begin
+      fde_activity_pkg::port_run[slot] = 1;
+    end
+    fde_activity_pkg::port_last[slot] = address;
+    fde_activity_pkg::port_last_time[slot] = unfrozen_cycles;
+    if (fde_activity_pkg::port_run[slot] > fde_activity_pkg::port_longest[p])
+      fde_activity_pkg::port_longest[p] = fde_activity_pkg::port_run[slot];
+    if (words && fde_activity_pkg::port_run[slot] > 1)
+      fail($sformatf("memory port %s: %0d %s in a row of word %0d", fde_activity_pkg::port_name[p], fde_activity_pkg::port_run[slot],
+                     kind, address));
+
+    needed = fde_activity_pkg::port_word_mask[p];
+    if (words && fde_activity_pkg::port_write[p] && needed != '0) begin
+      mask_checks++;
+      if ((fde_activity_pkg::port_mask[p] & needed) !== needed)
+        fail($sformatf("memory port %s: write of word %0d with mask %016h, %016h needed", fde_activity_pkg::port_name[p], address,
+                       fde_activity_pkg::port_mask[p], needed));
+    end
+  endfunction
+
   always @(negedge clk) begin
     bit run;
     bit reset;
@@ -480,12 +600,16 @@ module fde_activity_tb;
         if (fde_activity_pkg::gate_kind[g] == fde_activity_pkg::KIND_RUN && fde_activity_pkg::gate_open[g] !== run)
           fail($sformatf("run from the pins is %0b, the output stage's gate %0b", run, fde_activity_pkg::gate_open[g]));
 
-      // memory ports: an edge in an unfrozen cycle needs an access
+      // memory ports: an edge needs an access, in unfrozen cycles, or with +words in every cycle
       foreach (fde_activity_pkg::port_edge[p]) begin
         if (fde_activity_pkg::port_edge[p]) begin
           fde_activity_pkg::port_edges[p]++;
-          if (fde_activity_pkg::port_access[p]) fde_activity_pkg::port_accesses[p]++;
-          else if (run) fde_activity_pkg::port_idle[p]++;
+          if (fde_activity_pkg::port_access[p]) begin
+            fde_activity_pkg::port_accesses[p]++;
+            check_word(p);
+          end else if (run || words) begin
+            fde_activity_pkg::port_idle[p]++;
+          end
         end
       end
       if (run) begin
@@ -509,6 +633,7 @@ module fde_activity_tb;
           section_open_edges[index]++;
           upstream = fde_activity_pkg::section_upstream[index];
           limit = fde_activity_pkg::section_depth[index] + UPSTREAM_SLACK;
+          if (words && upstream == fde_activity_pkg::UPSTREAM_INBUF) limit += WORD_SLACK;
           since = upstream == fde_activity_pkg::UPSTREAM_INBUF ? since_inbuf_read : since_open[upstream];
           if (index == 26 && since_ring_access <= limit + RING_SLACK) since = 0;
           window_checks++;
@@ -657,6 +782,7 @@ module fde_activity_tb;
   endtask
 
   task automatic reference_write(input logic [7:0] bin, input logic [31:0] value);
+    ring_bin = bin;
     ring_access = 1'b1;
     ring_write(REG_REF_ADDR, {24'h0, bin});
     ring_write(REG_REF_WDATA, value);
@@ -665,6 +791,7 @@ module fde_activity_tb;
   endtask
 
   task automatic reference_read(input logic [7:0] bin, output logic [31:0] value);
+    ring_bin = bin;
     ring_access = 1'b1;
     ring_write(REG_REF_ADDR, {24'h0, bin});
     ring_write(REG_REF_CTRL, 32'h1);
@@ -742,22 +869,29 @@ module fde_activity_tb;
              ring_packets);
     $display("activity: %0d section edges checked against upstream work, %0d against their starts, %0d entry edges",
              window_checks, rtl_checks, entry_open_edges);
-    $display("%-40s %8s %8s %6s", "macro port", "edges", "access", "idle");
+    if (words)
+      $display("activity: %0d accesses checked for a repeated word, %0d writes for a whole word, %0d repeats after a lap, %0d ring accesses skipped",
+               repeat_checks, mask_checks, lap_repeats, ring_skips);
+    $display("%-40s %8s %8s %6s %6s", "macro port", "edges", "access", "idle", "repeat");
     foreach (fde_activity_pkg::port_name[p]) begin
-      $display("%-40s %8d %8d %6d", fde_activity_pkg::port_name[p], fde_activity_pkg::port_edges[p],
-               fde_activity_pkg::port_accesses[p], fde_activity_pkg::port_idle[p]);
+      $display("%-40s %8d %8d %6d %6d", fde_activity_pkg::port_name[p], fde_activity_pkg::port_edges[p],
+               fde_activity_pkg::port_accesses[p], fde_activity_pkg::port_idle[p], fde_activity_pkg::port_longest[p]);
     end
     foreach (fde_activity_pkg::port_name[p]) begin
       longint allowed;
       allowed = 0;
       // the input buffer requests its word even when the packing register
       // still holds it, so a block of 64 word reads may see one idle edge
-      if (p == inbuf_read_port) allowed = (fde_activity_pkg::port_edges[p] + 63) / 64;
-      if (fde_activity_pkg::port_idle[p] > allowed)
+      if (p == inbuf_read_port && !words) allowed = (fde_activity_pkg::port_edges[p] + 63) / 64;
+      if (words && fde_activity_pkg::port_idle[p] > 0)
+        fail($sformatf("memory port %s clocked in %0d cycles without an access", fde_activity_pkg::port_name[p],
+                       fde_activity_pkg::port_idle[p]));
+      else if (fde_activity_pkg::port_idle[p] > allowed)
         fail($sformatf("memory port %s clocked in %0d unfrozen cycles without an access (allowed %0d)", fde_activity_pkg::port_name[p],
                        fde_activity_pkg::port_idle[p], allowed));
       if (fde_activity_pkg::port_accesses[p] == 0) fail($sformatf("memory port %s never accessed", fde_activity_pkg::port_name[p]));
     end
+    if (words && (repeat_checks == 0 || mask_checks == 0)) fail("no access was checked per word");
     if (soft_transfers == 0) fail("no soft transfer");
     if (window_checks == 0) fail("no section gate opened");
     finished = 1'b1;

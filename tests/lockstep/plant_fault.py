@@ -32,6 +32,15 @@ FAULTS = {
     'reference_not_work': [
         ('fde_estimator.sv', '    .start      (dd_valid | ref_req),\n', '    .start      (dd_valid),\n'),
     ],
+    # release 1.3: a delay memory writes its word at the even pointer, before the odd value is in
+    'delay_word_early': [
+        ('fde_fft_delay_ram.sv', 'wr_word_q    <= ~pointer_q[0] & (write_ahead | wr_valid_q);',
+         'wr_word_q    <= pointer_q[0] & (write_ahead | wr_valid_q);'),
+    ],
+    # release 1.3: the weight banks are read at the odd position, so the even one takes the last word
+    'weight_read_odd': [
+        ('fde_weighting.sv', 'assign wb_rd_en = y_valid & ~position[0];', 'assign wb_rd_en = y_valid & position[0];'),
+    ],
     # STATUS.late_block reads as set whenever overflow is set
     'status_bit': [
         ('fde_ring_node.sv', '{29\'d0, ref_overrun, late_block, overflow}',
