@@ -484,6 +484,11 @@ eco-checks: eco-clock-skew slvt-share-eco $(ECO_FINAL)/fde.v $(BUILD_DIR)/scan_c
 	$(MAKE) leakage-report LEAKAGE_DB=$(ECO_FINAL)/fde.odb LEAKAGE_SPEF_DIR=$(ECO_DIR)/handoff \
 	  LEAKAGE_DIR=$(ECO_DIR)/reports/leakage_after
 
+# worst paths of the recovery's final layout, read with the RVT views
+.PHONY: eco-paths words-paths
+eco-paths: $(ECO_FINAL)/fde.odb
+	RVT_LIBS=1 $(MAKE) -o $(ECO_FINAL)/fde.odb paths BUILD_DIR=$(ECO_DIR) PATHS_FILE=$(PATHS_FILE)
+
 eco-clock-skew: $(ECO_FINAL)/fde.odb
 	@mkdir -p $(ECO_DIR)/reports
 	RVT_LIBS=1 CLOCK_SKEW_DB=$(ECO_FINAL)/fde.odb CLOCK_SKEW_REPORT=$(ECO_DIR)/reports/clock_skew.txt \
@@ -577,13 +582,16 @@ power-window: $(WINDOW_DIR)/workload.log
 	  $(foreach config,$(WINDOW_LINE),--line $(config)) --idle $(WINDOW_IDLE) --needs $(WINDOW_DIR)/needs.json
 
 # power and static drop of each release's layout on the line-rate and
-# idle windows: one-off runs of the power and ir checks, each with its
-# own folder; make -j2 power-windows runs two at a time
-POWER_RELEASES = 1.0 1.1 1.2
+# idle windows (POWER_WINDOWS=whole for the whole run): one-off runs of
+# the power and ir checks, each with its own folder; make -j2
+# power-windows runs two at a time
+POWER_RELEASES = 1.0 1.1 1.2 1.3
+POWER_WINDOWS = line idle
 power_vars_1.0 = -D design=design.json -D layout=build/fde/final -D synth=build/fde/synth/fde.v
 power_vars_1.1 = -D design=design.json -D layout=build/fde_eco/final -D synth=build/fde/synth/fde.v
 power_vars_1.2 = -D design=design_gated.json -D layout=build/fde_gated_eco/final -D synth=build/fde_gated/synth/fde.v
-POWER_WINDOW_RUNS = $(foreach release,$(POWER_RELEASES),$(foreach window,line idle,power-$(window)-$(release)))
+power_vars_1.3 = -D design=design_words.json -D layout=build/fde_words_eco/final -D synth=build/fde_words/synth/fde.v
+POWER_WINDOW_RUNS = $(foreach release,$(POWER_RELEASES),$(foreach window,$(POWER_WINDOWS),power-$(window)-$(release)))
 
 .PHONY: power-windows $(POWER_WINDOW_RUNS)
 power-windows: $(POWER_WINDOW_RUNS)
@@ -642,6 +650,9 @@ words-scan-sim: words-rtl
 
 words-early: words-ci-flow
 	signoff run signoff/fde_words.toml --early $(WORDS_BUILD)/3_2_place.def --out build/signoff/early_words
+
+words-paths: words-rtl
+	$(WORDS_MAKE) eco-paths PATHS_FILE=runs/worst_paths_words.txt
 
 words-reset-sim: words-rtl
 	$(WORDS_MAKE) reset-sim

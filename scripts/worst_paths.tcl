@@ -21,7 +21,7 @@ proc require {what objects} {
   return $objects
 }
 
-set gates [get_cells -filter "ref_name == ICGx1_ASAP7_75t_L" *]
+set gates [get_cells -filter "ref_name =~ ICGx1_ASAP7_75t_*" *]
 set gate_enables [require "clock gate enable" [get_pins -quiet -of_objects $gates -filter "name == ENA"]]
 set memory_enables {}
 foreach pin {wen_in ren_in we_in ce_in} {
@@ -33,6 +33,8 @@ set ready [require "ready register" [get_cells -quiet u_hold.ready_q*]]
 # the gates of the sections and memory clock pins, where the design has them
 set activity_gates [get_cells -quiet {*_gate.u_clock_gate.u_cell *.u_rclk_gate.u_cell *.u_wclk_gate.u_cell *.u_clk_gate.u_cell}]
 set activity_enables [get_pins -quiet -of_objects $activity_gates -filter "name == ENA"]
+set memory_gates [get_cells -quiet {*.u_rclk_gate.u_cell *.u_wclk_gate.u_cell *.u_clk_gate.u_cell}]
+set memory_gate_enables [get_pins -quiet -of_objects $memory_gates -filter "name == ENA"]
 
 # the FFT units' stage control: frame counters, the phase and turn
 # registers of the butterflies, the delay lines' pointers and the
@@ -167,6 +169,14 @@ if {$corner eq "slow"} {
     worst_path "Activity gates: worst path to a section or memory gate enable" func_slow max -to $activity_enables
   } else {
     puts $excerpt_channel "== Activity gates: the design has no section or memory gates\n"
+  }
+  # from release 1.3 the freeze enable reaches the memory gates too
+  if {[llength $memory_gate_enables]} {
+    worst_path "Memory gate enables: worst path to a memory clock gate enable" func_slow max -to $memory_gate_enables
+    if {[catch {worst_path "Freeze enable to memory gates: ready_q to a memory clock gate enable" func_slow max \
+                  -from $ready -to $memory_gate_enables} message]} {
+      puts $excerpt_channel "== Freeze enable to memory gates: $message\n"
+    }
   }
   worst_path "FFT stage control: worst path from a counter, phase or pointer register" func_slow max -from $control
 } else {

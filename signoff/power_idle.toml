@@ -1,9 +1,10 @@
-# power and static drop of one release's layout on a window of the
-# workload run, idle: configured, the ring loading the reference memory, no sample yet (see the specification, Power workload); for one-off runs of the power and ir checks:
+# power and static drop of one release's layout on the idle window of the
+# workload run, configured, with the ring loading the reference
+# (specification, Power workload), for one-off runs of the power and ir
+# checks (make power-windows), such as
 #   signoff run signoff/power_idle.toml --only power,ir -D release=1.2 \
 #     -D design=design_gated.json -D layout=build/fde_gated_eco/final \
 #     -D synth=build/fde_gated/synth/fde.v --out build/signoff/power_idle_1.2
-# (make power-windows runs it for every release)
 include = ["signoff/fde.limits.toml", "signoff/fde_block.toml"]
 name = "power_idle_$release"
 design = "$design"

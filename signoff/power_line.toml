@@ -1,9 +1,9 @@
-# power and static drop of one release's layout on a window of the
-# workload run, line rate: from the first block start of the workload run to its last soft value (see the specification, Power workload); for one-off runs of the power and ir checks:
+# power and static drop of one release's layout on the line-rate window of the
+# workload run (specification, Power workload), for
+# one-off runs of the power and ir checks (make power-windows), such as
 #   signoff run signoff/power_line.toml --only power,ir -D release=1.2 \
 #     -D design=design_gated.json -D layout=build/fde_gated_eco/final \
 #     -D synth=build/fde_gated/synth/fde.v --out build/signoff/power_line_1.2
-# (make power-windows runs it for every release)
 include = ["signoff/fde.limits.toml", "signoff/fde_block.toml"]
 name = "power_line_$release"
 design = "$design"
