@@ -14,10 +14,16 @@ export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
 # every release's layout: release 1.0's routed block, the leakage
-# recovery on it (release 1.1), and the gated RTL laid out afresh with
-# the recovery on it (release 1.2); then release 1.2's own checks and
+# recovery on it (release 1.1), the gated RTL laid out afresh with the
+# recovery on it (release 1.2), and the RTL with memory access per word
+# laid out the same way (release 1.3); then release 1.3's own checks and
 # its whole sign-off
-signoff: eco-layout eco-handoff gated-eco-layout
+signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout
+	$(MAKE) words-checks
+	signoff run signoff/fde_words.toml
+
+# release 1.2 alone, with its own checks and sign-off
+signoff-1.2: gated-eco-layout
 	$(MAKE) gated-checks
 	signoff run signoff/fde_gated.toml
 
@@ -32,7 +38,7 @@ signoff-1.0: layout handoff
 	$(MAKE) reset-sim slvt-share-final handoff-check
 	signoff run signoff/fde.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
   check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
   unit-sizes pnr-script paths picture-units handoff-check leakage-report power-report \
   eco-layout eco-handoff eco-handoff-check eco-checks eco-clock-skew slvt-share-eco lockstep
@@ -609,7 +615,7 @@ WORDS_RTL_DIR ?= build/rtl_words
 WORDS_BUILD = build/fde_words
 WORDS_ECO = $(WORDS_BUILD)_eco
 WORDS_MAKE = $(MAKE) BUILD_DIR=$(WORDS_BUILD) RTL_FILES="$$(cat $(WORDS_RTL_DIR)/files.txt)" \
-  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(WORDS_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292
+  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(WORDS_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292 GRID_M5_PATCH=1
 
 $(WORDS_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH) $(WORDS_PATCH)
 	rm -rf $(WORDS_RTL_DIR)
@@ -629,12 +635,14 @@ words-layout: $(WORDS_RTL_DIR)/files.txt
 words-eco-layout: words-layout
 	$(WORDS_MAKE) eco-layout eco-handoff
 
-# the project's own checks of release 1.3, as for release 1.2, and the
-# power windows held to the workload run on its RTL
+# the project's own checks of release 1.3, as for release 1.2, the
+# power windows held to the workload run on its RTL, and the grid's M5
+# patches against the deck's rule M5.W.3
 words-checks: words-eco-layout
 	$(WORDS_MAKE) eco-checks reset-sim equivalence
 	$(WORDS_MAKE) handoff-check HANDOFF_DIR=$(WORDS_ECO)/handoff HANDOFF_CHECK_WORK=$(WORDS_ECO)/handoff_check
 	$(MAKE) lockstep-words words-power-window
+	python3 scripts/m5_patch_check.py $(WORDS_ECO)/final/fde.def
 
 lockstep-words: words-rtl
 	$(MAKE) lockstep GATED_RTL_DIR=$(WORDS_RTL_DIR) LOCKSTEP_DIR=build/lockstep_words

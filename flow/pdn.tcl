@@ -32,6 +32,37 @@ add_pdn_connect -grid memories -layers [list $riser_layer M8]
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.txt
 
+# The kit's deck forbids an M5 edge whose length is an even multiple of the
+# 24 nm minimum width, up to 480 nm. A stack of five V4 cuts at 78 nm leaves
+# a 336 nm M5 patch, so such patches grow by 12 nm at each end. Release 1.3
+# sets GRID_M5_PATCH; the earlier releases keep their grids as built.
+if {[info exists ::env(GRID_M5_PATCH)] && $::env(GRID_M5_PATCH)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set grown 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m5} {
+          continue
+        }
+        set length [expr {[$box xMax] - [$box xMin]}]
+        if {[$box yMax] - [$box yMin] >= $length || $length > 480 * $dbu / 1000
+            || $length % (48 * $dbu / 1000) != 0} {
+          continue
+        }
+        set grow [expr {12 * $dbu / 1000}]
+        odb::dbSBox_create $swire $m5 [expr {[$box xMin] - $grow}] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax] \
+          [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr grown
+      }
+    }
+  }
+  puts "pdn: $grown M5 patches grown to an odd multiple of 24 nm"
+}
+
 # every supply pin on the grid
 set unconnected 0
 foreach net {VDD VSS} {

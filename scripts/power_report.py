@@ -349,10 +349,11 @@ def main():
         if len(block) != 1:
             raise ReportError(f"{len(block)} instances match {BLOCK_REGISTER.pattern}, not one")
         pulse_pin = next((f"{name}.{pin}" for name, pin in drivers.values() if name == block[0]), None)
-        if pulse_pin not in activity or not activity[pulse_pin][0] > 0:
-            raise ReportError(f"activity.tcl gives no toggles at the output of {block[0]}")
-        block_cycles = 2 / activity[pulse_pin][0] / (period_ns * 1e-9)
+        if pulse_pin not in activity:
+            raise ReportError(f"activity.tcl gives no activity at the output of {block[0]}")
+        # a window without block starts (idle) has no block period
         blocks = activity[pulse_pin][0] * figures["workload_ns"] * 1e-9 / 2
+        block_cycles = 2 / activity[pulse_pin][0] / (period_ns * 1e-9) if blocks > 0 else None
 
         needs = json.loads(args.needs.read_text())["accesses_per_cycle"] if args.needs else {}
         pin_rows = []
@@ -368,7 +369,8 @@ def main():
                     raise ReportError(f"{args.needs} gives no accesses for {name}.{pin}")
                 need = needs.get(f"{name}.{pin}")
                 pin_rows.append([f"{name}.{pin}", f"{toggles / 2:.5g}", f"{edges_per_cycle:.3f}",
-                                 f"{edges_per_cycle * block_cycles:.1f}", f"{edges_per_cycle * LINE_RATE_CYCLES:.1f}"]
+                                 f"{edges_per_cycle * block_cycles:.1f}" if block_cycles else "-",
+                                 f"{edges_per_cycle * LINE_RATE_CYCLES:.1f}"]
                                 + ([f"{need:.3f}", f"{edges_per_cycle / need:.2f}" if need else "-"] if args.needs else [])
                                 + [f"{instances[name][1][0] * 1e3 / len(clocks[name]):.3f}"])
     except (ReportError, OSError, UnicodeDecodeError, json.JSONDecodeError, tomllib.TOMLDecodeError, KeyError,
@@ -410,9 +412,12 @@ def main():
     need_columns = ["words needed/cycle", "edges/word"] if args.needs else []
     output += table("Memory clock pins", ["memory pin", "edges/s", "edges/cycle", "edges/block",
                                           "edges/line-rate block"] + need_columns + ["internal mW/pin"], pin_rows,
-                    f"Over the workload a block starts every {block_cycles:.1f} cycles ({blocks:.0f} pulses of "
-                    f"{pulse_pin} in {figures['workload_ns'] / 1e3:.1f} us), {block_cycles / LINE_RATE_CYCLES:.2f} "
-                    f"times the {LINE_RATE_CYCLES} cycles of line rate. The clock period of {period_ns} ns is "
+                    (f"Over the workload a block starts every {block_cycles:.1f} cycles ({blocks:.0f} pulses of "
+                     f"{pulse_pin} in {figures['workload_ns'] / 1e3:.1f} us), {block_cycles / LINE_RATE_CYCLES:.2f} "
+                     f"times the {LINE_RATE_CYCLES} cycles of line rate." if block_cycles else
+                     f"No block starts in the {figures['workload_ns'] / 1e3:.1f} us of the run's window ({pulse_pin} "
+                     f"does not toggle).")
+                    + f" The clock period of {period_ns} ns is "
                     f"{period_from}."
                     + (f" Words needed/cycle are the word accesses that the window's blocks need (from {args.needs}): "
                        "a read of 4 samples or 2 values a word, a whole-word write, the reference read one bin a "
