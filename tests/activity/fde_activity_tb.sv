@@ -151,6 +151,9 @@ package fde_activity_pkg;
   logic [7:0] port_address [$];
   logic [63:0] port_mask [$];
   logic [63:0] port_word_mask [$];
+  logic [63:0] port_data [$];
+  logic [63:0] port_ones [$];
+  logic [63:0] port_zeros [$];
   longint port_edges [$];
   longint port_accesses [$];
   longint port_idle [$];
@@ -169,6 +172,9 @@ package fde_activity_pkg;
     port_address.push_back('0);
     port_mask.push_back('0);
     port_word_mask.push_back(word_mask);
+    port_data.push_back('0);
+    port_ones.push_back('0);
+    port_zeros.push_back('0);
     port_edges.push_back(0);
     port_accesses.push_back(0);
     port_idle.push_back(0);
@@ -234,7 +240,8 @@ module fde_macro_port_probe #(
   input logic access,
   input logic write,
   input logic [ADDRESS_BITS-1:0] address,
-  input logic [63:0] mask
+  input logic [63:0] mask,
+  input logic [63:0] data
 );
 
   int id;
@@ -247,6 +254,7 @@ module fde_macro_port_probe #(
     fde_activity_pkg::port_write[id] = write;
     fde_activity_pkg::port_address[id] = 8'(address);
     fde_activity_pkg::port_mask[id] = mask;
+    fde_activity_pkg::port_data[id] = data;
   end
 
 endmodule
@@ -300,19 +308,23 @@ bind fde_fft_delay_ring fde_ring_probe u_probe (.clk(clk), .busy(busy));
 
 // macro ports, with the used bits of each write port's word
 bind fakeregfile_128x64 fde_macro_port_probe #(.ADDRESS_BITS(7)) u_read_probe (
-  .clock(rclk), .access(ren_in), .write(1'b0), .address(raddr_in), .mask(64'd0)
+  .clock(rclk), .access(ren_in), .write(1'b0), .address(raddr_in), .mask(64'd0), .data(64'd0)
 );
 bind fakeregfile_128x64 fde_macro_port_probe #(.ADDRESS_BITS(7), .WORD_MASK({64{1'b1}})) u_write_probe (
-  .clock(wclk), .access(wen_in), .write(1'b1), .address(waddr_in), .mask(wmask_in)
+  .clock(wclk), .access(wen_in), .write(1'b1), .address(waddr_in), .mask(wmask_in), .data(wdata_in)
 );
 bind fakeregfile_64x64 fde_macro_port_probe #(.ADDRESS_BITS(6)) u_read_probe (
-  .clock(rclk), .access(ren_in), .write(1'b0), .address(raddr_in), .mask(64'd0)
+  .clock(rclk), .access(ren_in), .write(1'b0), .address(raddr_in), .mask(64'd0), .data(64'd0)
 );
 bind fakeregfile_64x64 fde_macro_port_probe #(.ADDRESS_BITS(6), .WORD_MASK({16'd0, {48{1'b1}}})) u_write_probe (
-  .clock(wclk), .access(wen_in), .write(1'b1), .address(waddr_in), .mask(wmask_in)
+  .clock(wclk), .access(wen_in), .write(1'b1), .address(waddr_in), .mask(wmask_in), .data(wdata_in)
 );
-bind fakeram7_256x32 fde_macro_port_probe u_port_probe (.clock(clk), .access(ce_in), .write(we_in), .address(addr_in), .mask(64'd0));
-bind fakeram_256x64 fde_macro_port_probe u_port_probe (.clock(clk), .access(ce_in), .write(we_in), .address(addr_in), .mask(64'd0));
+bind fakeram7_256x32 fde_macro_port_probe u_port_probe (
+  .clock(clk), .access(ce_in), .write(we_in), .address(addr_in), .mask(64'd0), .data(64'(wd_in))
+);
+bind fakeram_256x64 fde_macro_port_probe u_port_probe (
+  .clock(clk), .access(ce_in), .write(we_in), .address(addr_in), .mask(64'd0), .data(wd_in)
+);
 
 module fde_activity_tb;
 
@@ -476,6 +488,7 @@ module fde_activity_tb;
   longint lap_repeats = 0;
   longint ring_skips = 0;
   longint mask_checks = 0;
+  int data_checks = 0;
 
   function automatic void check_names();
     int found [fde_activity_pkg::SECTIONS];
@@ -539,6 +552,13 @@ module fde_activity_tb;
              fde_activity_pkg::ring_name.size());
   endfunction
 
+  function automatic void data_check(input int p, input logic [63:0] ones, input logic [63:0] zeros, input logic [63:0] needed);
+    data_checks++;
+    if ((ones & zeros & needed) != needed)
+      fail($sformatf("memory port %s: data bits %016h never written as 1, %016h never as 0", fde_activity_pkg::port_name[p],
+                     needed & ~ones, needed & ~zeros));
+  endfunction
+
   // accesses per word: no kind of access repeats its last word, and writes cover the used bits
   function automatic void check_word(input int p);
     int slot;
@@ -580,6 +600,8 @@ module fde_activity_tb;
     needed = fde_activity_pkg::port_word_mask[p];
     if (words && fde_activity_pkg::port_write[p] && needed != '0) begin
       mask_checks++;
+      fde_activity_pkg::port_ones[p] |= fde_activity_pkg::port_data[p] & needed;
+      fde_activity_pkg::port_zeros[p] |= ~fde_activity_pkg::port_data[p] & needed;
       if ((fde_activity_pkg::port_mask[p] & needed) !== needed)
         fail($sformatf("memory port %s: write of word %0d with mask %016h, %016h needed", fde_activity_pkg::port_name[p], address,
                        fde_activity_pkg::port_mask[p], needed));
@@ -892,6 +914,34 @@ module fde_activity_tb;
       if (fde_activity_pkg::port_accesses[p] == 0) fail($sformatf("memory port %s never accessed", fde_activity_pkg::port_name[p]));
     end
     if (words && (repeat_checks == 0 || mask_checks == 0)) fail("no access was checked per word");
+
+    // every data bit that the design drives is written as 0 and as 1 over
+    // the run, so a bit stuck on its way to a memory fails; the forward
+    // delay's values are four times a sample, so their two low bits stay 0,
+    // and the short run writes some weight bits to one bank only
+    if (words) begin
+      logic [63:0] ones;
+      logic [63:0] zeros;
+      ones = '0;
+      zeros = '0;
+      foreach (fde_activity_pkg::port_name[p]) begin
+        case (fde_activity_pkg::port_name[p])
+          "u_fwd_fft.u_delay128.u_ram.u_macro.u_write_probe":
+            data_check(p, fde_activity_pkg::port_ones[p], fde_activity_pkg::port_zeros[p],
+                       fde_activity_pkg::port_word_mask[p] & ~64'h0000_0030_0300_3003);
+          "u_inv_fft.u_delay128.u_ram.u_macro.u_write_probe", "u_estimator.u_est_ram.u_macro.u_write_probe":
+            data_check(p, fde_activity_pkg::port_ones[p], fde_activity_pkg::port_zeros[p], fde_activity_pkg::port_word_mask[p]);
+          "u_weight_banks.u_bank0.u_macro.u_write_probe", "u_weight_banks.u_bank1.u_macro.u_write_probe": begin
+            ones |= fde_activity_pkg::port_ones[p];
+            zeros |= fde_activity_pkg::port_zeros[p];
+            if (fde_activity_pkg::port_name[p] == "u_weight_banks.u_bank1.u_macro.u_write_probe")
+              data_check(p, ones, zeros, {64{1'b1}});
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (words && data_checks != 4) fail($sformatf("%0d write ports checked for stuck data bits, 4 expected", data_checks));
     if (soft_transfers == 0) fail("no soft transfer");
     if (window_checks == 0) fail("no section gate opened");
     finished = 1'b1;
