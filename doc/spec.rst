@@ -1034,6 +1034,12 @@ routed clean but held the drop only to 5.7% to 7.1% from 40 um bumps (run
 record *Power grid on M8 and M9*), so the risers stay until the chip's bump
 plan allows that grid.
 
+Where an M7 strap crosses a macro's M4 supply pin, the via stack leaves an
+M5 patch as long as its V4 cut row. The kit's deck forbids M5 edges of an
+even multiple of 24 nm up to 480 nm, which a row of five cuts at 78 nm
+(336 nm) gives, so from release 1.3 the grid stage grows such patches by
+12 nm at each end (231 of them).
+
 The static drop is held to 3% per rail with 2 mW counted for each macro.
 The chip feeds the block through its M9 straps from an area array of power
 bumps, each supply at a 40 um pitch and the two supplies offset by half a

@@ -132,6 +132,9 @@ def errors(signal, traces):
 MULTIPATH = {0: 1.0, 9: 0.35 * np.exp(2.1j), 26: 0.25 * np.exp(-0.9j), 55: 0.12 * np.exp(0.3j)}
 SHORT_PATHS = {0: 1.0, 3: 0.4 * np.exp(0.7j), 17: 0.25 * np.exp(-2.0j), 41: 0.15j}
 LATE_MAIN = {0: 0.5, 20: 1.0}
+# the multipath channel turned by -0.8 rad, so that the weights that a 12 dB
+# gain step leaves too large clamp at +32767 in both components in some bins
+TURNED = {delay: gain * np.exp(-0.8j) for delay, gain in MULTIPATH.items()}
 
 
 def control(train_log2, mu_shift, main_delay):
@@ -207,6 +210,6 @@ def cases():
         'decisions': Case('decisions', 1, 1, MULTIPATH, 1.0, [(30, 8)], 8,
                           [decision_payload(rng, 2, 192 * 30)]),
         'short': Case('short', 0, 0, SHORT_PATHS, 1.0, [(8, 8)], 9),
-        'saturation': SteppedCase('saturation', 0, 4, MULTIPATH, 1.0, [(9, 8)], 10,
-                                  [saturating_payload(np.random.default_rng(12), 1, 192 * 9)], 0.375),
+        'saturation': SteppedCase('saturation', 0, 4, TURNED, 1.0, [(9, 8)], 10,
+                                  [saturating_payload(np.random.default_rng(12), 1, 192 * 9)], 0.25),
     }

@@ -44,3 +44,18 @@ fde_gated,setup_slack_ns,0.015104
 fde_gated,synth_cells,60353
 fde_gated,timed_endpoints,89088
 fde_gated,wire_length_um,332727
+fde_words,bench_block_cycles,256
+fde_words,bench_track_latency_cycles,1142
+fde_words,cell_area_um2,11771.9
+fde_words,core_area_um2,24863
+fde_words,die_area_um2,25548.8
+fde_words,excepted_endpoints,346
+fde_words,exceptions,8
+fde_words,hold_slack_ns,0.008459
+fde_words,max_delays_ns,0.888
+fde_words,period_ns,0.888
+fde_words,power_mw,56.1942
+fde_words,setup_slack_ns,0.015255
+fde_words,synth_cells,60575
+fde_words,timed_endpoints,89106
+fde_words,wire_length_um,343271
