@@ -126,12 +126,47 @@ sign-off's drop analysis assumes with one feed point for each bump on the
 nearest M9 strap of its net. The pitch is an assumption of this block
 until the chip's bump plan confirms it.
 
+For the chip's power budget, release 1.3 draws 56.19 mW at TT at line
+rate, measured on the workload run from 47,640 to 67,390 ns (every block
+start and soft value of three back-to-back packets, blocks every 448.9
+cycles against 432.7 at line rate; specification, Power workload). Idle,
+configured and without samples, with the ring writing the reference
+memory (5,000 to 45,000 ns), it draws 22.91 mW, of which 18 mW is the
+fixed 2 mW counted for each macro. Over the whole workload run it draws
+32.66 mW. The memories' power rests on typical-only views and is an
+estimate.
+
+.. list-table:: Power at TT (mW)
+   :header-rows: 1
+
+   * - Release
+     - Line rate
+     - Idle
+     - Whole workload run
+   * - 1.3
+     - 56.19
+     - 22.91
+     - 32.66
+   * - 1.2
+     - 64.39
+     - 22.97
+     - 35.06
+   * - 1.1
+     - 95.00
+     - 85.30
+     - 87.75
+   * - 1.0
+     - 95.90
+     - 85.66
+     - 88.3
+
 The 3% is the block's own share of the static drop: from the feed points
 on its M9 straps to the cells, at the workload's power with 2 mW counted
 for each macro. The chip's drop from its supply to the bumps (package,
 bumps and any redistribution) comes on top, so a chip budget of, for
 example, 5% leaves 2% for the levels above the block. The block's measured
-drop is in the sign-off record (run 4; release 1.2: run 7).
+drop is in the sign-off record (run 4; release 1.2: run 7; release 1.3 at
+line rate: run 9, 1.23% VDD and 0.76% VSS).
 
 Spare cells
 ===========

@@ -20,6 +20,13 @@ gives its ports and registers.
      - Sign-off configuration
      - Sign-off command
      - Specification
+   * - 1.3
+     - ``dcaa28e``
+     - run 9, the RTL with memory access per word laid out afresh in
+       release 1.2's floorplan, with the leakage recovery
+     - ``signoff/fde_words.toml``
+     - SIGNOFF PASS, 31 passed (release run)
+     - not signed off against the layer plan (open)
    * - 1.2
      - ``0c03316``
      - run 7, the RTL with activity gating laid out afresh, with the
@@ -53,6 +60,244 @@ the core), because the best grid on M8 and M9 alone dropped 7.07% (VDD)
 and 5.80% (VSS) at sign-off against the 3% limit (run record *Power grid
 on M8 and M9*). The sign-off command does not judge the layer plan, and
 the item stays open in its pending list under ``layer_plan``.
+
+Release 1.3
+===========
+
+Release 1.3 accesses each memory word once, where release 1.2 wrote the
+delay memories, the estimator memory and the weight banks one half-word a
+cycle and read each weight word twice, and it clocks a memory port only in
+a cycle with an access (specification, Memory access per word). The change
+is a second patch, ``eco/word_access.patch``, applied after the activity
+gating's to a copy of the RTL, and the RTL is laid out afresh with release
+1.2's floorplan and settings, then the leakage recovery. Release 1.3 also
+judges power on the workload run's sustained traffic (specification,
+Power workload): until release 1.2 the figure averaged a run that is 70%
+configuration. The run record is *Power at line rate, release 1.3 (runs 8
+and 9)*.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.2 (run 7)
+     - Release 1.3 (run 9)
+     - Run
+   * - power at TT, line rate
+     - at most 62 mW
+     - 64.39 mW
+     - 56.19 mW
+     - 1.2: one-off run; 1.3: sign-off goal
+   * - leakage (``leakage_power_mw``)
+     - at most 1.2315 mW
+     - 1.2257 mW (whole run)
+     - 1.2175 mW (line rate), cells 54.5 uW at TT (L 37.4, SL 11.5, R 5.5)
+     - sign-off goal, leakage report
+   * - transfers at the ports
+     - as release 1.1
+     - 0 mismatches in 8 scenarios
+     - 0 mismatches in 8 scenarios
+     - ``make lockstep-words``
+   * - setup, ``func``, SS / TT / FF
+     - no violation
+     - +15.1 / +252.5 / +351.3 ps
+     - +15.3 / +257.3 / +353.8 ps
+     - sign-off
+   * - setup, ``shift``, SS / TT / FF
+     - no violation
+     - +5.11 / +5.38 / +5.53 ns
+     - +5.14 / +5.39 / +5.53 ns
+     - sign-off
+   * - hold, both modes, SS / TT / FF
+     - no violation
+     - +27.4 / +16.0 / +7.8 ps
+     - +29.1 / +17.1 / +8.5 ps
+     - sign-off
+   * - endpoints within 20 ps of setup at SS
+     - (margin)
+     - 539
+     - 713
+     - flow, after the recovery
+   * - memory gate enables, worst setup at SS
+     - no violation
+     - (request enables)
+     - +180.3 ps; from ``ready_q`` +186.6 ps
+     - ``make words-paths``
+   * - skew / insertion / port spread, SS
+     - 80 ps / - / 30 ps
+     - 43.9 / 324.6 / 16.1 ps
+     - 44.4 / 329.2 / 11.2 ps
+     - own script
+   * - skew / insertion / port spread, FF
+     - 80 ps / - / 30 ps
+     - 27.4 / 205.3 / 10.4 ps
+     - 30.8 / 209.5 / 7.9 ps
+     - own script
+   * - static drop per rail
+     - 3%
+     - 1.71% at line rate (one-off run)
+     - 1.23% (VDD), 0.76% (VSS) at line rate
+     - sign-off
+   * - SLVT share
+     - at most 32%
+     - 2.4%
+     - 2.5%
+     - own script
+   * - cells, flops, clock gates, hold buffers
+     - (size)
+     - 67,565 / 17,000 / 834 / 2,735
+     - 67,974 / 17,060 / 852 / 3,183
+     - final netlist
+   * - scan chains
+     - 16, balanced
+     - 1,059 to 1,060 flops
+     - 1,066 to 1,067 flops, all flushed
+     - ``make scan-sim``
+   * - throughput, tracking latency
+     - 256 cycles, at most 1,200
+     - 256, 1,142
+     - 256, 1,142
+     - sign-off bench
+   * - DRC, LVS, routing
+     - clean
+     - clean (sampled windows, see below)
+     - clean; no M5 patch against rule M5.W.3
+     - sign-off, ``scripts/m5_patch_check.py``
+
+Power by window and kind
+------------------------
+
+.. list-table:: Power at TT by kind (mW, ``make power-report``); line rate 47,640 to 67,390 ns, idle 5,000 to 45,000 ns
+   :header-rows: 1
+
+   * - Kind
+     - 1.1 line
+     - 1.2 line
+     - 1.3 line
+     - 1.1 idle
+     - 1.2 idle
+     - 1.3 idle
+   * - memories, from their views
+     - 46.67
+     - 18.46
+     - 10.37
+     - 46.63
+     - 1.18
+     - 1.18
+   * - memories, 2 mW each
+     - 18.00
+     - 18.00
+     - 18.00
+     - 18.00
+     - 18.00
+     - 18.00
+   * - clock network
+     - 6.64
+     - 6.26
+     - 6.08
+     - 7.83
+     - 2.66
+     - 2.57
+   * - clock gates
+     - 0.54
+     - 0.59
+     - 0.61
+     - 0.44
+     - 0.32
+     - 0.33
+   * - registers
+     - 14.21
+     - 12.46
+     - 12.65
+     - 11.69
+     - 0.69
+     - 0.69
+   * - logic
+     - 8.93
+     - 8.62
+     - 8.49
+     - 0.71
+     - 0.13
+     - 0.15
+   * - total
+     - 95.00
+     - 64.39
+     - 56.19
+     - 85.30
+     - 22.97
+     - 22.91 mW
+
+On the whole workload run the releases draw 88.3 (1.0), 87.75 (1.1),
+35.06 (1.2) and 32.66 mW mW (1.3); release 1.0 draws 95.90 mW at line rate
+and 85.66 mW idle. The memory clock pins' edges per cycle at line rate
+fell from 5.69 to 3.00, against 3.02 word accesses that the window's
+blocks need: 0.95 to 1.01 edges per word at every port, where release 1.2
+had 2.5 to 2.8 at the half-word ports and about 1.3 elsewhere. (The needs
+count every block of the window whole, and the last block's weight writes
+fall after the window's end, hence the ratios below 1.)
+
+What the chip sees change
+-------------------------
+
+Power at line rate falls as above, and the idle power (configured, no
+samples) is in the integration notes. The memory clock gates now take the
+freeze enable, and the clock insertion, skew and hold stay as in release
+1.2's tree. The hand-off views (``make words-eco-layout``, under
+``build/fde_words_eco/handoff``) read back with no findings, with release
+1.2's outline and pins.
+
+Checks of release 1.3
+---------------------
+
+- The plan was reviewed before the RTL (design review W1 to W4).
+- The locked testbench on the RTL and its netlists (bench 16 of 16,
+  gatesim 24 of 24); its saturation case now drives the weights into
+  their clamp, so that a clamped weight's low bits reach the soft values.
+- The lockstep bench against release 1.1 in its 8 scenarios, with
+  ``corereset`` and ``ringreset`` also under seeds 2 to 5, and two planted
+  faults in the new logic (a delay word written at the even pointer, a
+  weight read at the odd position) caught.
+- The activity bench with ``+words``: an edge only with an access, no word
+  accessed twice in a row, whole-word masks and every driven data bit
+  written as 0 and as 1.
+- Mutants 29 of 30 and 19 of 20 (86.7% and 90% by the design's bench alone, as the release counts them), the two survivors those reasoned for release 1.1; coverage of lines 99.5% and branches 99.1%.
+- Equivalence, the four-state reset simulation of the RTL and the final
+  netlist (800 checks each), the scan flush of all 16 chains, the power
+  windows held to the workload run, and the hand-off read-back.
+
+Open items of release 1.3
+-------------------------
+
+- Releases 1.0 to 1.2 keep 231 M5 grid patches of 336 nm that the deck's
+  rule M5.W.3 forbids; their sign-offs passed on a sample of windows that
+  missed them. Their layouts stay as released.
+- The weight bank read gates still take their enable through the
+  weighting's position logic, not from a register a cycle ahead.
+- The activity bench's input-buffer slack grew by one word (4 cycles) with
+  ``+words``, and a word accessed again a pointer lap later (128 or more
+  unfrozen cycles) is not counted as a repeat.
+- The line-rate window holds three short packets, 18 of its 48 blocks in
+  training or waiting for trained weights; a longer packet spends more of
+  its time in tracking.
+- The open items of releases 1.2, 1.1 and 1.0 stand, the layer plan among
+  them.
+
+Release sign-off
+----------------
+
+``signoff run signoff/fde_words.toml --release`` on run 9 in the project's
+folder gave ``SIGNOFF PASS fde_words: 31 passed``, the record check 17 of
+17, in 47 minutes 7 seconds at 8 threads on a shared machine. The release
+bars count the design's own bench alone for mutants: 26 of 30 and 18 of
+20. The clean-clone ``make signoff`` of this release was not run in the
+session, so the rebuild of every release's DEF byte for byte after the
+changes to ``flow/pdn.tcl`` and the saturation case is not shown. The
+verdict of release 1.3 is SIGNOFF PASS, not signed off against the layer
+plan.
 
 Release 1.2
 ===========

@@ -93,6 +93,30 @@ something.
      - 0
      - 11,692 placed
      - *Activity gating, release 1.2 (run 7)*
+   * - 8
+     - ``5e701a6``
+     - the RTL with memory access per word in release 1.2's floorplan,
+       recovery, whole sign-off failed on drc (26 markers of M5.W.3 on
+       grid patches), coverage and mutants (activity bench of release
+       1.2) and the empty record
+     - +10.0 (flow, after the recovery)
+     - 0
+     - +8.8 (FF, flow)
+     - 38 edges at global route, none after
+     - 0
+     - 11,772 placed
+     - *Power at line rate, release 1.3 (runs 8 and 9)*
+   * - 9
+     - ``158d6a5``
+     - run 8 with the grid's M5 patches grown, recovery, GDS, whole
+       sign-off passed
+     - +15.3
+     - 0
+     - +8.5 (FF)
+     - 38 edges at global route, none after
+     - 0
+     - 11,772 placed
+     - *Power at line rate, release 1.3 (runs 8 and 9)*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed
