@@ -289,15 +289,41 @@ Open items of release 1.3
 Release sign-off
 ----------------
 
+A clean clone of commit ``46a76da`` (the release commit ``dcaa28e`` with
+records only after it) with an empty build folder ran ``make signoff``
+with the flow at 8 threads on an otherwise idle machine: synthesis and
+release 1.0's layout (final DEF sha256 ``d16b7d3f...``), release 1.1's
+recovery (``84409f62...``), release 1.2's layout (``10862eb6...``) and
+recovery (``f2c26a47...``), release 1.3's layout (``68804c91...``) and
+recovery (``94a0f69c...``), each equal byte for byte to the working
+build of runs 4, 5, 7 and 9, so the changes to ``flow/pdn.tcl`` and to
+the saturation case leave the earlier releases' layouts as released;
+every release's hand-off views; release 1.3's own checks (``make
+words-checks``: clock skew, SLVT share, scan flush, reset simulation of
+the RTL and the netlist, timing in one session a mode and corner,
+leakage reports, equivalence of the placed netlist, hand-off read-back,
+the lockstep bench in its 8 scenarios, the power windows and the M5
+patch check; the activity bench runs in CI, not here); and the whole
+sign-off of ``signoff/fde_words.toml``. It took 1 hour 19 minutes 2
+seconds, of which the sign-off took 27 minutes 27 seconds, and ended
+with ``SIGNOFF PASS fde_words: 30 passed``, the record check 17 of 17
+(power 56.194 mW at line rate); the lock check had nothing to compare in
+a clone outside the project's folder.
+
 ``signoff run signoff/fde_words.toml --release`` on run 9 in the project's
 folder gave ``SIGNOFF PASS fde_words: 31 passed``, the record check 17 of
 17, in 47 minutes 7 seconds at 8 threads on a shared machine. The release
 bars count the design's own bench alone for mutants: 26 of 30 and 18 of
-20. The clean-clone ``make signoff`` of this release was not run in the
-session, so the rebuild of every release's DEF byte for byte after the
-changes to ``flow/pdn.tcl`` and the saturation case is not shown. The
-verdict of release 1.3 is SIGNOFF PASS, not signed off against the layer
-plan.
+20. The whole sign-offs of releases 1.0, 1.1 and 1.2 were run again on
+their unchanged layouts with the changed saturation case, each released
+configuration with its own ``--out``: ``SIGNOFF PASS fde: 30 passed``
+(43 minutes 47 seconds at 7 threads), ``SIGNOFF PASS fde_eco: 31
+passed`` (44 minutes 17 seconds at 8 threads) and ``SIGNOFF PASS
+fde_gated: 31 passed`` (44 minutes 35 seconds at 7 threads, beside
+release 1.0's run), each with the record check 17 of 17. Their deck ran
+on the default draw of sampled windows (52 of 256), so the M5 grid
+patches of those layouts stay open. The verdict of release 1.3 is
+SIGNOFF PASS, not signed off against the layer plan.
 
 Release 1.2
 ===========

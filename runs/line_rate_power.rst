@@ -172,9 +172,13 @@ The next draw caught it: 29 of 30 and 19 of 20, 86.7% and 90% by the
 design's bench alone. ``signoff run --release`` on run 9 then gave
 ``SIGNOFF PASS fde_words: 31 passed`` in 47 min 7 s.
 
-Not run: the clean-clone ``make signoff`` of this release, for lack of
-time in the session; the rebuild of releases 1.0 to 1.2 byte for byte
-after the changes to ``flow/pdn.tcl`` (unchanged without
-``GRID_M5_PATCH``) and to the saturation case is therefore not shown, and
-their sign-offs were not run again (their testbench was: 16 of 16 on
-releases 1.0 and 1.2).
+Release run: a clean clone of commit ``46a76da`` with an empty build
+folder ran ``make signoff`` at 8 threads in 1 h 19 min 2 s (sign-off
+27 min 27 s, idle machine): every release's final DEF equal byte for byte
+to the working build (1.0 ``d16b7d3f...``, 1.1 ``84409f62...``, 1.2
+``10862eb6...`` and ``f2c26a47...``, 1.3 ``68804c91...`` and
+``94a0f69c...``), release 1.3's own checks passed, and ``SIGNOFF PASS
+fde_words: 30 passed``, record 17 of 17. The whole sign-offs of releases
+1.0, 1.1 and 1.2 on their unchanged layouts, with the changed saturation case,
+passed again: 30, 31 and 31 passed, 44 min each at 7 or 8 threads. The
+group lines and verdicts of these runs are in ``runs/release_run_1.3.txt``.
