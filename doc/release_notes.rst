@@ -232,7 +232,7 @@ Power by window and kind
      - 22.91 mW
 
 On the whole workload run the releases draw 88.3 (1.0), 87.75 (1.1),
-35.06 (1.2) and 32.66 mW mW (1.3); release 1.0 draws 95.90 mW at line rate
+35.06 (1.2) and 32.66 mW (1.3); release 1.0 draws 95.90 mW at line rate
 and 85.66 mW idle. The memory clock pins' edges per cycle at line rate
 fell from 5.69 to 3.00, against 3.02 word accesses that the window's
 blocks need: 0.95 to 1.01 edges per word at every port, where release 1.2
