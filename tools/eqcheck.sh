@@ -1,6 +1,7 @@
 #!/bin/bash
 # tools/eqcheck.sh NETLIST SYNTH_DIR WORK_DIR
-# proves the netlist of the flow equal to the RTL (env: RTL_FILES, PLATFORM_DIR, THREADS)
+# proves the netlist of the flow equal to the RTL (env: RTL_FILES, PLATFORM_DIR, THREADS,
+# EQCHECK_FLAVOURS, EQCHECK_BUDGET_S)
 set -euo pipefail
 netlist=$1
 synth_dir=$2
@@ -12,12 +13,26 @@ mkdir -p "$work/in"
 
 lib_dir=$PLATFORM_DIR/lib/NLDM
 libs=()
-for group in AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
-             SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib \
-             AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
-             SIMPLE_SLVT_SS_nldm_211120.lib.gz; do
-  libs+=("$lib_dir/asap7sc7p5t_$group")
-done
+# EQCHECK_FLAVOURS unset: the LVT and SLVT cells of a synthesized or placed
+# netlist; set (such as "LVT SLVT RVT"): every group of each flavour named,
+# for a netlist after the leakage swaps
+if [ -z "${EQCHECK_FLAVOURS:-}" ]; then
+  for group in AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+               SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib \
+               AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
+               SIMPLE_SLVT_SS_nldm_211120.lib.gz; do
+    libs+=("$lib_dir/asap7sc7p5t_$group")
+  done
+else
+  for flavour in $EQCHECK_FLAVOURS; do
+    for group in AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+                 OA_${flavour}_SS_nldm_211120.lib.gz SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+                 SEQ_${flavour}_SS_nldm_220123.lib; do
+      [ -f "$lib_dir/asap7sc7p5t_$group" ] || { echo "missing library: $lib_dir/asap7sc7p5t_$group"; exit 1; }
+      libs+=("$lib_dir/asap7sc7p5t_$group")
+    done
+  done
+fi
 for macro in fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32; do
   libs+=("$lib_dir/$macro.lib")
 done

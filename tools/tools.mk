@@ -27,6 +27,9 @@ run_pnr = laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 
 # equivalence of a netlist of the flow with the RTL: $(call run_equivalence,NETLIST,SYNTH_DIR,WORK_DIR)
 EQUIV_SCRIPTS = tools/eqcheck.sh
 run_equivalence = tools/eqcheck.sh $(1) $(2) $(3)
+# the same with the libraries of all three flavours, for a netlist after the
+# leakage swaps: $(call run_equivalence_flavours,NETLIST,SYNTH_DIR,WORK_DIR)
+run_equivalence_flavours = EQCHECK_FLAVOURS="LVT SLVT RVT" tools/eqcheck.sh $(1) $(2) $(3)
 
 # pictures from a DEF: $(call run_picture,SCRIPT,LOG)
 run_picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
