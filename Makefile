@@ -21,6 +21,7 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout
 	$(MAKE) words-checks
 	signoff run signoff/fde_words.toml
+	$(MAKE) words-drc-draws
 
 # release 1.2 alone, with its own checks and sign-off
 signoff-1.2: gated-eco-layout
@@ -39,7 +40,7 @@ signoff-1.0: layout handoff
 	signoff run signoff/fde.toml
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 synth floorplan pdn scan_swap scan_stitch place picture equivalence ci-flow check-floorplan slvt-share early clean FORCE \
-  check signoff-function model-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
+  check signoff-function model-test script-test unit reset-sim bench cts route eco final gds handoff clock-skew picture-routed summary layout \
   unit-sizes pnr-script paths picture-units handoff-check leakage-report power-report \
   eco-layout eco-handoff eco-handoff-check eco-checks eco-clock-skew slvt-share-eco lockstep
 .DELETE_ON_ERROR:
@@ -332,6 +333,10 @@ clean:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
+# tests of the project's scripts on small inputs written by the tests
+script-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_drc_windows.py
+
 UNIT_TESTS = $(sort $(wildcard tests/unit/*.py))
 
 unit:
@@ -345,7 +350,7 @@ bench:
 
 # what continuous integration runs: every step, then the count of those
 # that passed and failed, with each step's time
-CHECK_STEPS = model-test words-reset-sim signoff-function lockstep-words words-ci-flow words-scan-sim words-early
+CHECK_STEPS = model-test script-test words-reset-sim signoff-function lockstep-words words-ci-flow words-scan-sim words-early
 
 # three lanes run side by side, each in the order above: the function
 # sign-off, the steps that share the placed netlist or its simulation
@@ -489,6 +494,38 @@ eco-checks: eco-clock-skew slvt-share-eco $(ECO_FINAL)/fde.v $(BUILD_DIR)/scan_c
 	$(MAKE) leakage-report LEAKAGE_DB=$(FINAL_DIR)/fde.odb LEAKAGE_DIR=$(ECO_DIR)/reports/leakage_before
 	$(MAKE) leakage-report LEAKAGE_DB=$(ECO_FINAL)/fde.odb LEAKAGE_SPEF_DIR=$(ECO_DIR)/handoff \
 	  LEAKAGE_DIR=$(ECO_DIR)/reports/leakage_after
+
+# the final netlist of the recovery's layout, the one written into the
+# hand-off views (after the clock tree, hold and repair buffers, the
+# router's repairs, the ECO stage and the swaps to RVT), proved equal to
+# the RTL with the libraries of all three flavours; only a proof passes
+.PHONY: eco-equivalence eco-equivalence-fault eco-equivalence-fault-deep
+eco-equivalence: $(ECO_DIR)/equivalence/passed
+
+$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/handoff/fde.v $(SUMS)/rtl_files.txt \
+    $(call sums,$(RTL_FILES) $(EQUIV_SCRIPTS))
+	@rm -f $@
+	$(call run_equivalence_flavours,$(ECO_DIR)/handoff/fde.v,$(BUILD_DIR)/synth,$(ECO_DIR)/equivalence)
+	touch $@
+
+# the same proof on a copy of that netlist with one gate's function
+# changed: passes only when the proof finds the difference (exit 1); a
+# proof, no answer or a crash fails. eco-equivalence-fault inverts the
+# D input of the first output register of the soft values;
+# eco-equivalence-fault-deep turns an AND of the datapath into an OR,
+# which the proof has not decided within its budget (a listed miss)
+equiv_fault = mkdir -p $(2)/net; \
+	python3 tests/faults/change_gate.py $(ECO_DIR)/handoff/fde.v $(2)/net/fde.v $(1) && \
+	{ $(call run_equivalence_flavours,$(2)/net/fde.v,$(BUILD_DIR)/synth,$(2)/work) \
+	  && status=0 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "planted fault found: the proof exits 1"; \
+	else echo "FAIL: the proof on the planted fault exits $$status, not 1"; exit 1; fi; }
+
+eco-equivalence-fault: $(ECO_DIR)/handoff/fde.v
+	$(call equiv_fault,--register 'u_hold.soft_data[0]$$_DFF_P_' --cell INVx1_ASAP7_75t_L --to BUFx2_ASAP7_75t_L,$(ECO_DIR)/equivalence_fault)
+
+eco-equivalence-fault-deep: $(ECO_DIR)/handoff/fde.v
+	$(call equiv_fault,--cell AND2x2_ASAP7_75t_R --to OR2x2_ASAP7_75t_R,$(ECO_DIR)/equivalence_fault_deep)
 
 # worst paths of the recovery's final layout, read with the RVT views
 .PHONY: eco-paths words-paths
@@ -635,11 +672,12 @@ words-layout: $(WORDS_RTL_DIR)/files.txt
 words-eco-layout: words-layout
 	$(WORDS_MAKE) eco-layout eco-handoff
 
-# the project's own checks of release 1.3, as for release 1.2, the
-# power windows held to the workload run on its RTL, and the grid's M5
-# patches against the deck's rule M5.W.3
+# the project's own checks of release 1.3, as for release 1.2, the proof
+# of the final netlist and its planted fault, the power windows held to
+# the workload run on its RTL, and the grid's M5 patches against the
+# deck's rule M5.W.3
 words-checks: words-eco-layout
-	$(WORDS_MAKE) eco-checks reset-sim equivalence
+	$(WORDS_MAKE) eco-checks reset-sim equivalence eco-equivalence eco-equivalence-fault
 	$(WORDS_MAKE) handoff-check HANDOFF_DIR=$(WORDS_ECO)/handoff HANDOFF_CHECK_WORK=$(WORDS_ECO)/handoff_check
 	$(MAKE) lockstep-words words-power-window
 	python3 scripts/m5_patch_check.py $(WORDS_ECO)/final/fde.def
@@ -664,3 +702,31 @@ words-paths: words-rtl
 
 words-reset-sim: words-rtl
 	$(WORDS_MAKE) reset-sim
+
+# release 1.3's final GDS through the sign-off's DRC deck on further
+# draws of the die's windows: each run of the drc check holds the GDS to
+# the database and runs the deck on a draw of 52 of the die's 256 windows
+# of 10 um, the default draw or another one for each seed. The draws run
+# three at a time at four cores each; the window script reads which
+# windows each draw ran on, prints each draw's verdict and fails while a
+# window of the die has not been run. The seeds after the default are
+# those that scripts/drc_seed_screen.py found to add windows.
+DRC_DRAWS = default $(foreach seed,$(DRC_DRAW_SEEDS),seed$(seed))
+DRC_DRAW_SEEDS = 1 2 3
+DRC_DRAW_JOBS = 3
+DRC_DRAW_CORES = 4
+DRC_DRAW_DIR = build/signoff/drc_words
+
+.PHONY: words-drc-draws words-drc-windows
+words-drc-draws:
+	$(MAKE) -j $(DRC_DRAW_JOBS) $(foreach draw,$(DRC_DRAWS),$(DRC_DRAW_DIR)/$(draw).log)
+	$(MAKE) words-drc-windows
+
+words-drc-windows:
+	python3 scripts/drc_windows.py --die 319.68 79.92 --window 10 $(foreach draw,$(DRC_DRAWS),$(DRC_DRAW_DIR)/$(draw))
+
+$(DRC_DRAW_DIR)/%.log: $(WORDS_ECO)/final/fde.gds
+	@mkdir -p $(DRC_DRAW_DIR)
+	signoff run signoff/fde_words.toml --only drc $(if $(filter seed%,$*),--seed $(patsubst seed%,%,$*)) \
+	  -j $(DRC_DRAW_CORES) --out $(DRC_DRAW_DIR)/$* > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
