@@ -9,7 +9,7 @@ adds a window to those of the draws already run (given as their folders)
 and of the seeds kept before it. The kept seeds are then run in full.
 
 Only the choice of seeds comes from here: a screen is no DRC run, and
-its folder is emptied by the full run of a kept seed.
+its folder is removed once its windows are read.
 
     drc_seed_screen.py --config signoff/fde_words.toml --die 319.68 79.92 --window 10 \\
         --out build/signoff/drc_screen --seeds 13 60 --covered DRAW [DRAW ...]
@@ -18,6 +18,7 @@ import argparse
 import glob
 import math
 import os
+import shutil
 import signal
 import subprocess
 import sys
@@ -52,6 +53,8 @@ def screen(config, seed, out, columns, rows, pitch, margin, timeout):
         if len(fits) != 1:
             raise SystemExit(f"FAIL: seed {seed}: can't place {path}")
         windows[fits[0]] = path
+    # a screen's folder holds the layout and every window's GDS (some 650 MB)
+    shutil.rmtree(folder)
     return set(windows), time.time() - start
 
 
