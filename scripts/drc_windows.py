@@ -6,8 +6,8 @@ check wrote (its --out), with the command's printed output beside it in
 the same name plus '.log'. For each draw the script prints the drc line
 and the verdict line as the command printed them and its note on the
 windows, then reads from each window file (drc/window*.gds) which window
-of the die it holds, and prints the windows that the draw added and the
-union so far. It ends with the union and the windows never drawn.
+of the die it holds, and prints the windows (column, row) that the draw
+ran on, those it added (marked *) and the union so far. It ends with the union and the windows never drawn.
 
 It judges no marker itself: the verdict is the command's. It fails on
 - a draw without its printed output, its drc line, its verdict line or
@@ -154,6 +154,7 @@ def main():
             union |= windows
             print("\n".join(lines))
             print(f"  windows: {len(windows)}, new: {len(added)}, union: {len(union)} of {columns * rows}")
+            print("  ran on: " + " ".join(f"({c},{r}){'*' if (c, r) in added else ''}" for c, r in sorted(windows)))
     except Failure as failure:
         print(f"FAIL: {failure}")
         return 1
