@@ -16,8 +16,8 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 # every release's layout: release 1.0's routed block, the leakage
 # recovery on it (release 1.1), the gated RTL laid out afresh with the
 # recovery on it (release 1.2), and the RTL with memory access per word
-# laid out the same way (release 1.3); then release 1.3's own checks and
-# its whole sign-off
+# laid out the same way (release 1.3); then release 1.3's own checks, its
+# whole sign-off and the sign-off's DRC deck on further draws of windows
 signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout
 	$(MAKE) words-checks
 	signoff run signoff/fde_words.toml
@@ -712,7 +712,7 @@ words-reset-sim: words-rtl
 # window of the die has not been run. The seeds after the default are
 # those that scripts/drc_seed_screen.py found to add windows.
 DRC_DRAWS = default $(foreach seed,$(DRC_DRAW_SEEDS),seed$(seed))
-DRC_DRAW_SEEDS = 1 2 3
+DRC_DRAW_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 24 29 77 87 13 28 15 20 25 27 71 85 152 224 581 169 345 585
 DRC_DRAW_JOBS = 3
 DRC_DRAW_CORES = 4
 DRC_DRAW_DIR = build/signoff/drc_words

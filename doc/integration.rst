@@ -290,6 +290,60 @@ release 1.1's. The chip sees three changes:
   of releases 1.0 and 1.1 now do. Every port keeps at least 240 ps of
   setup and 18 ps of hold slack in either reading.
 
+Release 1.3 (``make words-eco-layout``) writes the same files under
+``build/fde_words_eco/handoff``, with the same three flavours, release
+1.2's outline, pins and pin order, and 56.19 mW at TT at line rate.
+
+Proofs of the netlists
+----------------------
+
+Four comparisons tie release 1.3's netlists to its RTL. The figures are
+from release 1.3's sign-off (run 9) and from the flow's proofs run on the
+layout of release commit ``dcaa28e`` (final DEF sha256 ``94a0f69c...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Against
+     - By
+     - Result
+   * - synthesized (``build/fde_words/synth/fde.v``)
+     - the RTL
+     - the sign-off's ``rtl`` check
+     - not a full proof: 19 of 19 outputs and 16,066 of 17,081
+       registers' next states proved; 1,015 of 52,273 compare points
+       (``u_estimator.g_ii_s10[10]`` and 1,014 more) rest on 64 random
+       runs of 20,000 cycles, with no difference
+   * - placed (``build/fde_words/3_2_place.v``)
+     - the RTL
+     - the flow's proof (``make equivalence``)
+     - equivalent; the proof's certificate was checked
+   * - final, as in the hand-off views (``handoff/fde.v``), after the
+       clock tree, hold and repair buffers, the router's repairs, the
+       ECO stage and the swaps to RVT
+     - the synthesized netlist
+     - the sign-off's ``equiv`` check
+     - proved: 19 of 19 outputs, 17,075 registers' next states, 17,060
+       clocks and resets, 1,065 macro inputs
+   * - the same final netlist
+     - the RTL
+     - the flow's proof with the LVT, SLVT and RVT libraries (``make
+       eco-equivalence``, in release 1.3's own checks)
+     - equivalent: 2,635 of 2,635 compare points, the proof's
+       certificate checked, in 47 s at 3 threads
+
+So the final netlist is proven equal to the RTL directly, not only
+through the synthesized netlist, whose own comparison with the RTL is
+partial. Every comparison holds ``scan_en`` at 0 (the sign-off's also
+``test_mode``) and leaves the scan outputs out. The flow's proofs let
+registers be merged or re-encoded rather than paired one to one, let an
+unknown value of the RTL (a read past the end of a delay line) take any
+value, and do not look for glitches on clocks or resets, which the
+sign-off's structure and crossing checks judge. The proof of the final
+netlist fails on a copy with the first output register of the soft values
+given an inverted D input (run record *Hand-off checks of release 1.3*).
+
 Reading the views back
 ----------------------
 

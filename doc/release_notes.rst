@@ -265,9 +265,12 @@ Checks of release 1.3
   accessed twice in a row, whole-word masks and every driven data bit
   written as 0 and as 1.
 - Mutants 29 of 30 and 19 of 20 (86.7% and 90% by the design's bench alone, as the release counts them), the two survivors those reasoned for release 1.1; coverage of lines 99.5% and branches 99.1%.
-- Equivalence, the four-state reset simulation of the RTL and the final
-  netlist (800 checks each), the scan flush of all 16 chains, the power
-  windows held to the workload run, and the hand-off read-back.
+- Equivalence with the RTL of the placed netlist and of the final netlist
+  of the hand-off views by the flow's proofs (the final one with the LVT,
+  SLVT and RVT libraries; section *Hand-off checks* below), the four-state
+  reset simulation of the RTL and the final netlist (800 checks each), the
+  scan flush of all 16 chains, the power windows held to the workload run,
+  and the hand-off read-back.
 
 Open items of release 1.3
 -------------------------
@@ -283,6 +286,15 @@ Open items of release 1.3
 - The line-rate window holds three short packets, 18 of its 48 blocks in
   training or waiting for trained weights; a longer packet spends more of
   its time in tracking.
+- Two of the die's 256 windows, (9,1) and (31,6), both inside memories,
+  have not been through the DRC deck: the sign-off's draw weights windows
+  by signal wire and reached neither in 248 draws (the default draw, 30
+  seeds run in full and 236 screened, by ``scripts/drc_seed_screen.py``). ``make signoff``
+  fails on them at its last step, ``make words-drc-windows``.
+- The proof of the final netlist does not decide a deep planted fault
+  (an AND of the datapath turned into an OR): it ends with no answer after
+  23 minutes, which fails the check but gives no trace. A fault at an
+  output register is found.
 - The open items of releases 1.2, 1.1 and 1.0 stand, the layer plan among
   them.
 
@@ -324,6 +336,34 @@ release 1.0's run), each with the record check 17 of 17. Their deck ran
 on the default draw of sampled windows (52 of 256), so the M5 grid
 patches of those layouts stay open. The verdict of release 1.3 is
 SIGNOFF PASS, not signed off against the layer plan.
+
+Hand-off checks
+---------------
+
+These ran after the release on run 9's layout, which they leave unchanged
+(run record *Hand-off checks of release 1.3*):
+
+- The sign-off's DRC deck over the die: the default draw and 30 further
+  draws of its ``drc`` check (seeds listed in ``DRC_DRAW_SEEDS``) each
+  passed, with no marker outside the rules that stock blocks break, so the
+  layout stays as released and no release 1.3.1 was made. Together they
+  ran the deck on 254 of the die's 256 windows of 10 um; (9,1) and (31,6),
+  inside memories, were never drawn. ``make signoff`` runs
+  these draws after the whole sign-off (``make words-drc-draws``), and
+  ``scripts/drc_windows.py`` fails while a window has not been run.
+- The final netlist of the hand-off views, proven equal to the RTL by the
+  flow's proof with the LVT, SLVT and RVT libraries (``make
+  eco-equivalence``, now in release 1.3's own checks): equivalent, 2,635
+  of 2,635 compare points, 47 s at 3 threads, the proof's certificate
+  checked. A copy whose first soft-value output register has an inverted D
+  input fails it (not equivalent, exit 1).
+- Which netlist is proven by what: the placed and the final netlist
+  against the RTL by the flow's proofs; the final netlist against the
+  synthesized one by the sign-off's ``equiv`` check (every output,
+  register and memory input proved); the synthesized netlist against the
+  RTL by the sign-off's ``rtl`` check, which is not a full proof (1,015 of
+  52,273 compare points rest on random cycles). The integration notes
+  list them (*Proofs of the netlists*).
 
 Release 1.2
 ===========
@@ -500,9 +540,12 @@ Checks of release 1.2
   catches gates left open.
 - The lockstep bench against release 1.1 (design review A1, A2), with
   planted faults caught.
-- Equivalence of the RTL with the placed and final netlists, the
-  four-state reset simulation of the RTL and the final netlist, and the
-  scan flush of all 16 chains (1,059 to 1,060 flops).
+- Equivalence of the placed netlist with the RTL (the flow's proof), and
+  of the final netlist with the synthesized one (the sign-off's ``equiv``
+  check), whose own comparison with the RTL (the sign-off's ``rtl`` check)
+  rests in part on random cycles; the four-state reset simulation of the
+  RTL and the final netlist, and the scan flush of all 16 chains (1,059 to
+  1,060 flops).
 - Timing of every section and memory gate enable at SS: +14.0 ps worst
   (design review A3).
 
@@ -845,8 +888,9 @@ What was checked
 The project's sign-off command judges the block as a whole: the
 testbench, coverage (99.3% of lines, 98.9% of branches) and mutants
 (96.7% and 95.0% caught) on the RTL, gate simulation of the synthesized
-and final netlists, equivalence of the final netlist with the synthesized
-one and with the RTL, structure and clock-domain crossings, placement,
+and final netlists, equivalence of the synthesized netlist with the RTL
+(in part on random cycles) and of the final netlist with the synthesized
+one, structure and clock-domain crossings, placement,
 grid, routing, DRC and LVS of the GDS, timing in both modes at SS, TT and
 FF with the layout's extracted parasitics, electrical limits, power and
 the static drop, the goals, the locked limits and the planted faults of

@@ -17,7 +17,8 @@ something.
      - Setup TNS (ps)
      - Hold WNS (ps)
      - Overflow
-     - DRC
+     - Router violations after detailed route
+     - Sign-off DRC deck (windows of 10 um, of the die's 256)
      - Cell area (um2)
      - Record
    * - 1
@@ -28,6 +29,7 @@ something.
      - +6.5 (ideal clock, no repair)
      - not routed
      - not routed
+     - not run
      - 9,678 synthesized
      - *First placement*
    * - 2
@@ -38,6 +40,7 @@ something.
      - not reported
      - not routed
      - not routed
+     - not run
      - 9,599 synthesized
      - *Scan flush and clock-gate test enable*
    * - 3
@@ -48,6 +51,8 @@ something.
      - +7.6 (FF)
      - 17 edges at global route, none after
      - 0
+     - default draw passed (52 windows); run 4 has the same grid, and the
+       patch script was not run on run 3's layout
      - 11,749 placed
      - *First routed layout and sign-off*
    * - 4
@@ -58,6 +63,8 @@ something.
      - +7.6 (FF)
      - 28 edges at global route, none after
      - 0
+     - default draw passed (52 windows); the 231 M5.W.3 grid patches were
+       found later by ``scripts/m5_patch_check.py``
      - 11,549 placed
      - *Clock trunk and scan order*, *Sign-off of run 4*
    * - 5
@@ -67,7 +74,9 @@ something.
      - 0
      - +9.0 (FF)
      - none (no wire changed)
-     - 0
+     - none (no wire changed)
+     - default draw passed (52 windows); run 4's wires, so its 231 M5.W.3
+       grid patches
      - 11,549 placed
      - *Leakage recovery on run 4 (run 5)*
    * - 6
@@ -80,6 +89,7 @@ something.
      - +10.4 (FF, flow)
      - 32 edges at global route, none after
      - 0
+     - no deck result on record (the sign-off was stopped)
      - 11,660 placed (one row more than release 1.1)
      - *Activity gating, release 1.2 (run 7)*
    * - 7
@@ -91,6 +101,8 @@ something.
      - +7.8 (FF)
      - 57 edges at global route, none after
      - 0
+     - default draw passed (52 windows); the 231 M5.W.3 grid patches were
+       found later by ``scripts/m5_patch_check.py``
      - 11,692 placed
      - *Activity gating, release 1.2 (run 7)*
    * - 8
@@ -104,6 +116,8 @@ something.
      - +8.8 (FF, flow)
      - 38 edges at global route, none after
      - 0
+     - default draw failed: 26 M5.W.3 markers on the grid's M5 patches
+       (52 windows)
      - 11,772 placed
      - *Power at line rate, release 1.3 (runs 8 and 9)*
    * - 9
@@ -115,10 +129,15 @@ something.
      - +8.5 (FF)
      - 38 edges at global route, none after
      - 0
+     - default draw and 30 further draws passed, 254 windows run; (9,1)
+       and (31,6), inside memories, never drawn (run record *Hand-off
+       checks of release 1.3*)
      - 11,772 placed
      - *Power at line rate, release 1.3 (runs 8 and 9)*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed
-layout* (paths of run 4), *Own checks on planted faults* and *Hand-off
-read-back on a bad input*.
+layout* (paths of run 4), *Own checks on planted faults*, *Hand-off
+read-back on a bad input* and *Hand-off checks of release 1.3* (the DRC
+deck on further draws of run 9's windows, and the proof of its final
+netlist).
