@@ -712,7 +712,7 @@ words-reset-sim: words-rtl
 # window of the die has not been run. The seeds after the default are
 # those that scripts/drc_seed_screen.py found to add windows.
 DRC_DRAWS = default $(foreach seed,$(DRC_DRAW_SEEDS),seed$(seed))
-DRC_DRAW_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 24 29 77 87 13 28 15 20 25 27 71 85 152 224 581 169 345 585
+DRC_DRAW_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 24 29 77 87 13 28 15 20 25 27 71 85 152 224 581 169 345 585 1009 1135
 DRC_DRAW_JOBS = 3
 DRC_DRAW_CORES = 4
 DRC_DRAW_DIR = build/signoff/drc_words
