@@ -286,11 +286,6 @@ Open items of release 1.3
 - The line-rate window holds three short packets, 18 of its 48 blocks in
   training or waiting for trained weights; a longer packet spends more of
   its time in tracking.
-- Two of the die's 256 windows, (9,1) and (31,6), both inside memories,
-  have not been through the DRC deck: the sign-off's draw weights windows
-  by signal wire and reached neither in 248 draws (the default draw, 30
-  seeds run in full and 236 screened, by ``scripts/drc_seed_screen.py``). ``make signoff``
-  fails on them at its last step, ``make words-drc-windows``.
 - The proof of the final netlist does not decide a deep planted fault
   (an AND of the datapath turned into an OR): it ends with no answer after
   23 minutes, which fails the check but gives no trace. A fault at an
@@ -343,13 +338,16 @@ Hand-off checks
 These ran after the release on run 9's layout, which they leave unchanged
 (run record *Hand-off checks of release 1.3*):
 
-- The sign-off's DRC deck over the die: the default draw and 30 further
+- The sign-off's DRC deck over the die: the default draw and 32 further
   draws of its ``drc`` check (seeds listed in ``DRC_DRAW_SEEDS``) each
   passed, with no marker outside the rules that stock blocks break, so the
   layout stays as released and no release 1.3.1 was made. Together they
-  ran the deck on 254 of the die's 256 windows of 10 um; (9,1) and (31,6),
-  inside memories, were never drawn. ``make signoff`` runs
-  these draws after the whole sign-off (``make words-drc-draws``), and
+  ran the deck on all 256 of the die's windows of 10 um, on a rebuild of
+  run 9 with the same final DEF. The last two, (9,1) and (31,6), inside
+  memories, are drawn by seeds 1135 and 1009, which
+  ``scripts/drc_seed_screen.py`` found among 690 screened seeds (702
+  draws seen in all). ``make signoff`` runs these draws after the
+  whole sign-off (``make words-drc-draws``), and
   ``scripts/drc_windows.py`` fails while a window has not been run.
 - The final netlist of the hand-off views, proven equal to the RTL by the
   flow's proof with the LVT, SLVT and RVT libraries (``make

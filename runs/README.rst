@@ -129,9 +129,8 @@ something.
      - +8.5 (FF)
      - 38 edges at global route, none after
      - 0
-     - default draw and 30 further draws passed, 254 windows run; (9,1)
-       and (31,6), inside memories, never drawn (run record *Hand-off
-       checks of release 1.3*)
+     - default draw and 32 further draws passed, all 256 windows run
+       (run record *Hand-off checks of release 1.3*)
      - 11,772 placed
      - *Power at line rate, release 1.3 (runs 8 and 9)*
 

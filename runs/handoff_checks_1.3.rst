@@ -6,8 +6,17 @@ Release 1.3 (release commit ``dcaa28e``, run 9: final DEF sha256
 ``94a0f69c...``, GDS sha256 ``e72afc54...``) is the layout that the chip
 takes. This record covers two of its hand-off checks that had reached only
 part of it: the sign-off's DRC deck, which runs on a draw of the die's
-windows, and a proof of the final netlist against the RTL. Both ran on the
-build of run 9 in the project's folder; the layout was not changed.
+windows, and a proof of the final netlist against the RTL. Both ran on
+builds of run 9 in the project's folder; the layout was not changed.
+
+The checks ran on two builds of the same layout. The first (2026-12-23 and
+24) ran the default draw and 30 seeds and the first proofs. The second was
+rebuilt from an empty build folder on 2026-12-24 with ``make
+words-eco-layout``: its final DEF is the same byte for byte (sha256
+``94a0f69c...``), and its GDS, streamed again with the build's date in its
+header, has sha256 ``d97977b7...``. On it ran the second batch of screens,
+all 33 draws of ``DRC_DRAW_SEEDS`` (the 31 and two seeds found by the
+screens) and the proof of the final netlist again.
 
 The deck over the die's windows
 ===============================
@@ -45,6 +54,17 @@ and (9,1) and (31,6) in none. The seeds kept after seeds 1 to 12 were 24,
 29, 77, 87, 13, 28, 15, 20, 25, 27, 71, 85, 152 and 224, then 581, 169,
 345 and 585, each of which added one of the windows inside a memory.
 
+A second batch of screens ran on the rebuild: 454 seeds (1000-1035,
+1050-1085, 1100-1135, 1150-1185, 1200-1235, 1250-1285, 1300-1335,
+1350-1385, 1400-1435, 1450-1485, 1500-1535, 1550-1585, 1600-1610 and
+1650-1660), twelve to fourteen side by side at ``-j 1``, 49 to 70 s each.
+Seed 1, screened again on the rebuild, drew the same 52 windows as its
+full run on the first build. Of these screens, seeds 1009, 1011 and 1119
+drew (31,6) and seed 1135 drew (9,1), and the screens were stopped there;
+(6,2), drawn once before, was drawn by none of the 454. Over the 702
+draws seen in all, (9,1) was drawn once and (31,6) three times. Seeds
+1009 and 1135 were added to ``DRC_DRAW_SEEDS``.
+
 The first screens kept each screen's folder (some 650 MB: the layout and
 every window's GDS) and filled the disk; the three draws then running
 (the default draw, seeds 24 and 29) stopped and were run again from the
@@ -53,13 +73,17 @@ start, and the screen now removes its folder once it has read it.
 Draws run in full
 -----------------
 
-``make words-drc-windows`` on the 31 draws (the default draw and 30
-seeds, in the order of ``DRC_DRAW_SEEDS``). The windows that each draw ran
-on, by column and row from the die's lower left, are in the script's
-output, the excerpt *DRC draws of release 1.3* beside this record. Times are the drc
-check's own, at ``-j 4`` with three draws side by side and up to twelve
-screens beside them on the 15-core machine (980 to 1,539 s); each draw is
-on the GDS of run 9 (sha256 ``e72afc54...``).
+``make words-drc-draws`` ran the 33 draws on the rebuild (the default
+draw and 32 seeds, in the order of ``DRC_DRAW_SEEDS``), three at a time
+at ``-j 4`` on an otherwise idle 15-core machine, in 82 minutes 30
+seconds, and then ``make words-drc-windows``. Each draw drew the same
+windows as on the first build, and seeds 1009 and 1135 the windows of
+their screens. The windows that each draw ran on, by column and row from
+the die's lower left, are in the script's output, the excerpt *DRC draws
+of release 1.3* beside this record. Times are the drc check's own: 350 to
+494 s on the rebuild; the 31 draws of the first build ran at ``-j 4``
+with three draws side by side and up to twelve screens beside them (980
+to 1,539 s) and passed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -67,195 +91,241 @@ on the GDS of run 9 (sha256 ``e72afc54...``).
    * - Draw
      - drc check
      - Verdict
-     - Time at ``-j 4`` (s)
+     - Time on the rebuild (s)
+     - Time on the first build (s)
      - New windows
      - Union
    * - default
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 368
      - 1217
      - 52
      - 52
    * - seed 1
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 359
      - 1219
      - 40
      - 92
    * - seed 2
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 350
      - 1140
      - 27
      - 119
    * - seed 3
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 404
      - 1221
      - 24
      - 143
    * - seed 4
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 402
      - 1250
      - 15
      - 158
    * - seed 5
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 386
      - 1196
      - 17
      - 175
    * - seed 6
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 438
      - 1257
      - 8
      - 183
    * - seed 7
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 421
      - 1336
      - 9
      - 192
    * - seed 8
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 424
      - 1338
      - 9
      - 201
    * - seed 9
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 479
      - 1382
      - 4
      - 205
    * - seed 10
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 470
      - 1223
      - 2
      - 207
    * - seed 11
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 472
      - 1184
      - 5
      - 212
    * - seed 12
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 482
      - 1121
      - 5
      - 217
    * - seed 24
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 494
      - 1173
      - 6
      - 223
    * - seed 29
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 493
      - 1156
      - 5
      - 228
    * - seed 77
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 472
      - 1047
      - 5
      - 233
    * - seed 87
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 452
      - 1005
      - 4
      - 237
    * - seed 13
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 477
      - 1116
      - 3
      - 240
    * - seed 28
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 458
      - 1152
      - 2
      - 242
    * - seed 15
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 472
      - 1108
      - 1
      - 243
    * - seed 20
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 451
      - 1059
      - 1
      - 244
    * - seed 25
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 485
      - 997
      - 1
      - 245
    * - seed 27
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 457
      - 1018
      - 1
      - 246
    * - seed 71
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 459
      - 980
      - 1
      - 247
    * - seed 85
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 454
      - 1282
      - 1
      - 248
    * - seed 152
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 418
      - 1188
      - 1
      - 249
    * - seed 224
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 443
      - 1291
      - 1
      - 250
    * - seed 581
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 456
      - 1539
      - 1
      - 251
    * - seed 169
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 461
      - 1225
      - 1
      - 252
    * - seed 345
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 454
      - 1236
      - 1
      - 253
    * - seed 585
      - PASS, 3 of 3
      - SIGNOFF PARTIAL
+     - 456
      - 1199
      - 1
      - 254
+   * - seed 1009
+     - PASS, 3 of 3
+     - SIGNOFF PARTIAL
+     - 450
+     - not run
+     - 1
+     - 255
+   * - seed 1135
+     - PASS, 3 of 3
+     - SIGNOFF PARTIAL
+     - 434
+     - not run
+     - 1
+     - 256
 
 
 What was found
@@ -267,45 +337,45 @@ blocks break (``drc_violations`` 0). No marker was found, so nothing was
 traced or fixed: release 1.3 stays as released, and no metal-only ECO or
 release 1.3.1 was made.
 
-Together the draws ran the deck on 254 of the die's 256 windows. Two were
-never drawn, and the deck has not judged them:
+Together the 33 draws ran the deck on all 256 of the die's windows. The
+last two were added by the seeds found in the second batch of screens:
 
-- (9,1), x 90 to 100 um, y 10 to 20 um: inside the spec store's second
-  memory (``fakeram_256x64`` at x 85.5 to 102.3 um, y 0.6 to 42.6 um);
-- (31,6), x 310 to 320 um, y 60 to 70 um: inside the inverse FFT's delay
-  memory (``fakeregfile_64x64`` at x 309.2 to 317.5 um, y 51.4 to 79.4 um)
-  and the strip east of it to the die's edge.
+- (9,1), x 90 to 100 um, y 10 to 20 um, by seed 1135: inside the spec
+  store's second memory (``fakeram_256x64`` at x 85.5 to 102.3 um, y 0.6
+  to 42.6 um);
+- (31,6), x 310 to 320 um, y 60 to 70 um, by seed 1009: inside the
+  inverse FFT's delay memory (``fakeregfile_64x64`` at x 309.2 to 317.5
+  um, y 51.4 to 79.4 um) and the strip east of it to the die's edge.
 
 The draw weights windows by their signal wire, and a window inside a
 memory has almost none. What such a window holds for the deck is the
 memory's abstract (the memories are black boxes, taken as their LEF pins
 and obstructions), the grid's straps and vias over it and, for (31,6),
-the row ends by the die's edge. Windows over the same memories beside
-them, (9,0), (9,2), (8,1), (10,1), (31,5), (31,7) and (30,6), were run
-and passed; that is no check of the two windows, which stay open.
-``make words-drc-windows`` fails on them, and so does ``make signoff``,
-which ends with it.
+the row ends by the die's edge. ``make words-drc-windows`` passes on the
+33 draws, and so the last step of ``make signoff``.
 
 The window script on a bad input
 --------------------------------
 
-On the default draw alone the script fails, as it must:
+On the default draw alone the script fails, as it must (run again on the
+rebuild's default draw, with the same result but its time):
 
 .. code-block:: text
 
    python3 scripts/drc_windows.py --die 319.68 79.92 --window 10 build/signoff/drc_words/default
    default
-     PASS  drc          3 of 3 items passed, 1217 s
+     PASS  drc          3 of 3 items passed, 368 s
      SIGNOFF PARTIAL fde_words (not signed off): 1 passed; not run: lock, design, ... record
      note: the deck ran on 52 of the die's 256 windows
      windows: 52, new: 52, union: 52 of 256
+     ran on: (0,5)* (1,3)* ... (30,4)*
    draws: 1; windows run: 52 of 256; not drawn: 204
      not drawn: (0,0) at x 0-10, y 0-10 um
      ...
      not drawn: (31,7) at x 310-320, y 70-80 um
    FAIL: 204 windows of the die were not run
 
-(exit 1; the verdict line is shortened here). Its eleven tests in ``make
+(exit 1; the verdict and window lines are shortened here). Its eleven tests in ``make
 script-test`` (part of ``make check``) write small draws and see it fail
 on a missing printed output, a missing verdict, a failing drc line, a
 failing report, a window file without via cuts, cuts across two windows,
@@ -338,7 +408,10 @@ All 2,635 compare points (19 outputs, 1,551 register inputs, 1,065 memory
 inputs) were compared, with no point left open, in 47.2 s of wall time at
 3 threads (103.5 s of processor time, 2.1 GB); the whole step, with the
 reference, took 49 s. The 86,784 instances dropped from the netlist are
-exactly its fill, decap and tap cells.
+exactly its fill, decap and tap cells. On the rebuild ``make eco-equivalence`` ran
+again, with the first three draws beside it: equivalent, certificate
+checked, 2,635 of 2,635 points compared, none open, 18.4 s of wall time at
+3 threads (35.7 s of processor time); the whole step took 19 s.
 
 Planted faults
 --------------
@@ -370,9 +443,8 @@ What was not run
 ================
 
 - No new layout, sign-off or release: the deck found no marker, so
-  release 1.3 stays as released.
-- A clean-clone ``make signoff`` with the draws, and ``signoff run
-  signoff/fde_words.toml --release`` (no new release was made; the draws
-  took some 10 hours of four-core runs here).
-- The two windows (9,1) and (31,6) through the deck.
+  release 1.3 stays as released, and ``signoff run
+  signoff/fde_words.toml --release`` was not run again.
+- A clean-clone ``make signoff`` with the 33 draws had not ended when
+  this record was written.
 - The deeper planted fault of the proof: no answer (above).
