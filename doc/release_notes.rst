@@ -348,7 +348,12 @@ These ran after the release on run 9's layout, which they leave unchanged
   ``scripts/drc_seed_screen.py`` found among 690 screened seeds (702
   draws seen in all). ``make signoff`` runs these draws after the
   whole sign-off (``make words-drc-draws``), and
-  ``scripts/drc_windows.py`` fails while a window has not been run.
+  ``scripts/drc_windows.py`` fails while a window has not been run. A
+  clean clone of commit ``e33c3ab`` with an empty build folder ran
+  ``make signoff`` in 2 hours 7 minutes at 8 threads: every release's
+  final DEF byte for byte, release 1.3's own checks,
+  ``SIGNOFF PASS fde_words: 30 passed`` and the 33 draws, each passing,
+  over every window.
 - The final netlist of the hand-off views, proven equal to the RTL by the
   flow's proof with the LVT, SLVT and RVT libraries (``make
   eco-equivalence``, now in release 1.3's own checks): equivalent, 2,635

@@ -439,12 +439,28 @@ gave no trace. The target fails (``FAIL: the proof on the planted fault exits 2,
 1``), as a check that finds no answer must, but the fault is not shown. It stays as a listed miss and is not part of
 ``make signoff``.
 
+Clean-clone rebuild
+===================
+
+A clean clone of commit ``e33c3ab`` (the seeds of ``DRC_DRAW_SEEDS``)
+with an empty build folder ran ``make signoff`` with the flow at 8
+threads, beside the runs of this record's last steps, in 2 hours 7
+minutes 10 seconds. Every release's final DEF was equal to the working
+build's (``d16b7d3f...``, ``84409f62...``, ``10862eb6...``,
+``f2c26a47...``, ``68804c91...``, ``94a0f69c...``); release 1.3's own
+checks passed, among them the proof of the final netlist and its planted
+fault (``planted fault found: the proof exits 1``); the whole sign-off
+ended with ``SIGNOFF PASS fde_words: 30 passed``, record 17 of 17, power
+56.194 mW (its lock check N/A outside the project's folder); and the 33
+draws each passed (422 to 544 s at ``-j 4``, three side by side, on a GDS
+of its own build, sha256 ``e6646823...``) with the same windows as the
+draws above, so ``make words-drc-windows`` ended with ``PASS: every
+window of the die was run, and every draw passed``.
+
 What was not run
 ================
 
 - No new layout, sign-off or release: the deck found no marker, so
   release 1.3 stays as released, and ``signoff run
   signoff/fde_words.toml --release`` was not run again.
-- A clean-clone ``make signoff`` with the 33 draws had not ended when
-  this record was written.
 - The deeper planted fault of the proof: no answer (above).
