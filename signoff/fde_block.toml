@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/fde.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fde.sdc"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
