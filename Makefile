@@ -17,11 +17,15 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 # recovery on it (release 1.1), the gated RTL laid out afresh with the
 # recovery on it (release 1.2), and the RTL with memory access per word
 # laid out the same way (release 1.3); then release 1.3's own checks, its
-# whole sign-off and the sign-off's DRC deck on further draws of windows
+# whole sign-off and the sign-off's DRC deck on further draws of windows;
+# then release 1.3.1 (release 1.3's layout with the memories timed by
+# corner), its own checks and its whole sign-off
 signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout
 	$(MAKE) words-checks
 	signoff run signoff/fde_words.toml
 	$(MAKE) words-drc-draws
+	$(MAKE) corners-checks
+	signoff run signoff/fde_corners.toml
 
 # release 1.2 alone, with its own checks and sign-off
 signoff-1.2: gated-eco-layout
@@ -335,7 +339,7 @@ model-test:
 
 # tests of the project's scripts on small inputs written by the tests
 script-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_drc_windows.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_drc_windows.py tests/test_memory_ratios.py
 
 UNIT_TESTS = $(sort $(wildcard tests/unit/*.py))
 
@@ -730,3 +734,145 @@ $(DRC_DRAW_DIR)/%.log: $(WORDS_ECO)/final/fde.gds
 	signoff run signoff/fde_words.toml --only drc $(if $(filter seed%,$*),--seed $(patsubst seed%,%,$*)) \
 	  -j $(DRC_DRAW_CORES) --out $(DRC_DRAW_DIR)/$* > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# release 1.3.1: release 1.3's layout, unchanged, under constraints that
+# time the memories by corner: constraints/memory_corners.sdc, read after
+# constraints/fde.sdc, with SDC_CORNER naming the corner. Its layout is a
+# copy of release 1.3's final one; its hand-off views are written afresh,
+# a Liberty view and an SDC for each mode and corner, one a session
+CORNERS_BUILD = build/fde_corners
+CORNERS_HANDOFF = $(CORNERS_BUILD)/handoff
+CORNERS_SDC = constraints/fde.sdc constraints/memory_corners.sdc
+CORNERS_LAYOUT = fde.odb fde.def fde.v fde.gds
+CORNERS_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(CORNERS_HANDOFF)/fde_$(mode)_$(corner).lib $(CORNERS_HANDOFF)/fde_$(mode)_$(corner).sdc))
+CORNERS_ENV = BUILD_DIR=$(CORNERS_BUILD) RVT_LIBS=1
+
+.PHONY: signoff-1.3 signoff-1.3.1 corners-layout corners-layout-check corners-handoff corners-handoff-check corners-checks \
+  memory-ratios corners-timing
+corners-layout: words-eco-layout
+	@mkdir -p $(CORNERS_BUILD)/final
+	@for file in $(CORNERS_LAYOUT); do \
+	  cmp -s $(WORDS_ECO)/final/$$file $(CORNERS_BUILD)/final/$$file || cp $(WORDS_ECO)/final/$$file $(CORNERS_BUILD)/final/$$file; \
+	done
+
+corners-handoff: corners-layout
+	$(MAKE) $(CORNERS_HANDOFF)/fde.gds $(CORNERS_HANDOFF)/fde.v $(CORNERS_HANDOFF)/fde.lef $(CORNERS_VIEWS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CORNERS_HANDOFF)/fde_$(corner).spef)
+
+# the layout and its abstract are release 1.3's
+$(CORNERS_HANDOFF)/fde.gds $(CORNERS_HANDOFF)/fde.v: $(CORNERS_HANDOFF)/%: $(CORNERS_BUILD)/final/%
+	@mkdir -p $(CORNERS_HANDOFF)
+	cp $< $@
+
+$(CORNERS_HANDOFF)/fde.lef: $(WORDS_ECO)/handoff/fde.lef
+	@mkdir -p $(CORNERS_HANDOFF)
+	cp $< $@
+
+# the constraints as the chip reads them, and those that the Liberty
+# views are timed with, without the ports' driving cells
+$(CORNERS_HANDOFF)/fde_constraints.sdc: $(CORNERS_SDC)
+	@mkdir -p $(CORNERS_HANDOFF)
+	cat $(CORNERS_SDC) > $@
+
+$(CORNERS_HANDOFF)/fde_views.sdc: $(CORNERS_SDC)
+	@mkdir -p $(CORNERS_HANDOFF)
+	{ grep -v '^ *set_driving_cell' constraints/fde.sdc; cat constraints/memory_corners.sdc; } > $@
+
+$(CORNERS_HANDOFF)/fde_func_%.lib: $(CORNERS_BUILD)/final/fde.odb $(CORNERS_HANDOFF)/fde_views.sdc flow/handoff_timing.tcl
+	@mkdir -p $(CORNERS_BUILD)/logs
+	$(CORNERS_ENV) SDC_CORNER=$* HANDOFF_MODE=func HANDOFF_CORNER=$* \
+	  $(call run_pnr,flow/handoff_timing.tcl,$(CORNERS_BUILD)/logs/handoff_func_$*.log)
+
+$(CORNERS_HANDOFF)/fde_%.spef: $(CORNERS_HANDOFF)/fde_func_%.lib ;
+
+$(CORNERS_HANDOFF)/fde_shift_%.lib: $(CORNERS_BUILD)/final/fde.odb $(CORNERS_HANDOFF)/fde_views.sdc \
+    $(CORNERS_HANDOFF)/fde_%.spef flow/handoff_timing.tcl
+	$(CORNERS_ENV) SDC_CORNER=$* HANDOFF_MODE=shift HANDOFF_CORNER=$* \
+	  $(call run_pnr,flow/handoff_timing.tcl,$(CORNERS_BUILD)/logs/handoff_shift_$*.log)
+
+$(CORNERS_HANDOFF)/fde_func_%.sdc: $(CORNERS_HANDOFF)/fde_constraints.sdc $(CORNERS_HANDOFF)/fde_%.spef \
+    flow/handoff_corner_sdc.tcl
+	$(CORNERS_ENV) SDC_CORNER=$* HANDOFF_MODE=func HANDOFF_CORNER=$* \
+	  $(call run_pnr,flow/handoff_corner_sdc.tcl,$(CORNERS_BUILD)/logs/handoff_sdc_func_$*.log)
+
+$(CORNERS_HANDOFF)/fde_shift_%.sdc: $(CORNERS_HANDOFF)/fde_constraints.sdc $(CORNERS_HANDOFF)/fde_%.spef \
+    flow/handoff_corner_sdc.tcl
+	$(CORNERS_ENV) SDC_CORNER=$* HANDOFF_MODE=shift HANDOFF_CORNER=$* \
+	  $(call run_pnr,flow/handoff_corner_sdc.tcl,$(CORNERS_BUILD)/logs/handoff_sdc_shift_$*.log)
+
+# the views read back alone, as the chip reads them, an SDC for each mode
+# and corner
+corners-handoff-check: corners-handoff
+	$(MAKE) handoff-check HANDOFF_DIR=$(CORNERS_HANDOFF) HANDOFF_CHECK_WORK=$(CORNERS_BUILD)/handoff_check \
+	  HANDOFF_CHECK_FLAGS=--sdc-by-corner
+
+# the kit's corner ratios, from its Liberty, equal to the committed table
+# and to the ratios that the constraints take
+MEMORY_RATIOS = scripts/memory_ratios.txt
+
+memory-ratios:
+	@mkdir -p build
+	python3 scripts/memory_ratios.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --out build/memory_ratios.txt \
+	  --check-sdc constraints/memory_corners.sdc > /dev/null
+	diff $(MEMORY_RATIOS) build/memory_ratios.txt && echo "memory ratios: the committed table is the kit's"
+
+# release 1.3's final layout timed by group in each mode at SS, TT and FF,
+# with the flat memory derate (before) and by corner (after), one mode
+# and corner a session: figures and worst paths in runs/memory_timing_1.3.1.txt
+MEMORY_TIMING_FILE = runs/memory_timing_1.3.1.txt
+MEMORY_TIMING_DIR = $(CORNERS_BUILD)/memory_timing
+MEMORY_TIMING_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+corners-timing: corners-handoff
+	$(MAKE) corners-timing-runs
+	python3 scripts/memory_timing.py --dir $(MEMORY_TIMING_DIR) --runs $(MEMORY_TIMING_RUNS) \
+	  --commit "$$(git describe --always --dirty)" > $(MEMORY_TIMING_FILE).tmp
+	mv $(MEMORY_TIMING_FILE).tmp $(MEMORY_TIMING_FILE)
+	@cat $(MEMORY_TIMING_FILE)
+
+# the six sessions side by side, two threads each
+.PHONY: corners-timing-runs
+corners-timing-runs: THREADS = 2
+corners-timing-runs:
+	@rm -rf $(MEMORY_TIMING_DIR) && mkdir -p $(MEMORY_TIMING_DIR)
+	@for run in $(MEMORY_TIMING_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  MEMORY_TIMING_DB=$(CORNERS_BUILD)/final/fde.odb MEMORY_TIMING_MODE=$$mode MEMORY_TIMING_CORNER=$$corner \
+	    MEMORY_TIMING_SPEF=$(CORNERS_HANDOFF)/fde_$$corner.spef MEMORY_TIMING_OUT=$(MEMORY_TIMING_DIR)/$$run.txt \
+	    MEMORY_TIMING_PATHS=$(MEMORY_TIMING_DIR)/paths_$$run.txt $(CORNERS_ENV) \
+	    $(call run_pnr,scripts/memory_timing.tcl,$(MEMORY_TIMING_DIR)/$$run.log) & \
+	done; wait
+	@for run in $(MEMORY_TIMING_RUNS); do grep -q "memory timing done" $(MEMORY_TIMING_DIR)/$$run.log \
+	  || { echo "memory timing: the session $$run did not finish"; tail -5 $(MEMORY_TIMING_DIR)/$$run.log; exit 1; }; done
+
+# release 1.3.1's layout is release 1.3's final one, byte for byte: its
+# DEF, netlist and database, and its GDS as streamed in this build; a
+# file that differs or is missing fails. CORNERS_START names another
+# release 1.3 folder to compare with
+CORNERS_START ?= $(WORDS_ECO)/final
+
+corners-layout-check: corners-layout
+	@for file in $(CORNERS_LAYOUT); do \
+	  test -f $(CORNERS_START)/$$file && test -f $(CORNERS_BUILD)/final/$$file \
+	    || { echo "FAIL: $$file missing"; exit 1; }; \
+	  cmp -s $(CORNERS_START)/$$file $(CORNERS_BUILD)/final/$$file \
+	    || { echo "FAIL: $(CORNERS_BUILD)/final/$$file differs from $(CORNERS_START)/$$file"; exit 1; }; \
+	  echo "$$file $$(sha256sum < $(CORNERS_BUILD)/final/$$file | cut -c1-16) equal to $(CORNERS_START)/$$file"; \
+	done
+
+# release 1.3.1's own checks: its layout against release 1.3's, the
+# ratios, timing by group before and after, the views read back
+corners-checks: corners-layout
+	$(MAKE) corners-layout-check memory-ratios corners-timing corners-handoff-check
+
+# release 1.3 alone, with its own checks, its sign-off and its DRC draws
+signoff-1.3: words-eco-layout
+	$(MAKE) words-checks
+	signoff run signoff/fde_words.toml
+	$(MAKE) words-drc-draws
+
+# release 1.3.1 alone, on release 1.3's layout
+signoff-1.3.1: corners-layout
+	$(MAKE) corners-checks
+	signoff run signoff/fde_corners.toml

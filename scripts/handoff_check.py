@@ -498,18 +498,33 @@ def check_sdc_text(report, mode, text):
             report.fail(view, f"line {number}: {words[0]} is no SDC command")
 
 
-def check_sdc_session(report, mode, corner, output, clocks, budgeted):
+LARGE_DERATE = re.compile(r"Warning 469: \S+ line (\d+), derating factor greater than 2\.0\.$")
+MEMORY_CHECK_DERATE = re.compile(r"^set_timing_derate -cell_check -(early|late) [0-9.]+ \[get_lib_cells \{fake\w+/fake\w+\}\]$")
+
+
+def check_sdc_session(report, mode, corner, output, clocks, budgeted, sdc_text=""):
     view = f"SDC {mode} at {corner}"
     if "timing done" not in output:
         report.fail(view, "the session did not finish: " + (output.strip().splitlines() or ["no output"])[-1])
     reading = False
+    sdc_lines = sdc_text.splitlines()
+    large = []
     for line in output.splitlines():
         if line == "constraints start":
             reading = True
         elif line == "constraints end":
             reading = False
         elif reading and line.strip():
+            # the timer warns of a derate over 2; the memories' check
+            # derates at a corner may be one, as the constraints intend
+            found = LARGE_DERATE.search(line.strip())
+            if found and 0 < int(found.group(1)) <= len(sdc_lines) \
+                    and MEMORY_CHECK_DERATE.match(sdc_lines[int(found.group(1)) - 1].strip()):
+                large.append(found.group(1))
+                continue
             report.fail(view, "read: " + line.strip())
+    if large:
+        report.note(f"{view}: memory check derates over 2 on lines {', '.join(large)}, as the constraints intend")
         found = re.search(r"module (\S+) not found", line)
         if found and not PHYSICAL_ONLY.match(found.group(1)):
             report.fail(view, f"netlist cell {found.group(1)} has no Liberty view")
@@ -595,6 +610,9 @@ def main():
     parser.add_argument("--replace", nargs="+", default=[], metavar="VIEW=FILE",
                         help="read FILE in place of a view of the folder (gds, lef, netlist, lib_shift_slow, sdc_func ...)")
     parser.add_argument("--no-parasitics", action="store_true", help="skip the SPEF reads")
+    parser.add_argument("--sdc-by-corner", action="store_true",
+                        help="read an SDC for each mode and corner (BLOCK_MODE_CORNER.sdc), as written where the "
+                             "constraints differ by corner, in place of one for each mode")
     args = parser.parse_args()
 
     report = Report()
@@ -614,9 +632,12 @@ def main():
     for corner in args.corners:
         files[f"spef_{corner}"] = handoff / f"{block}_{corner}.spef"
     for mode in args.modes:
-        files[f"sdc_{mode}"] = handoff / f"{block}_{mode}.sdc"
+        if not args.sdc_by_corner:
+            files[f"sdc_{mode}"] = handoff / f"{block}_{mode}.sdc"
         for corner in args.corners:
             files[f"lib_{mode}_{corner}"] = handoff / f"{block}_{mode}_{corner}.lib"
+            if args.sdc_by_corner:
+                files[f"sdc_{mode}_{corner}"] = handoff / f"{block}_{mode}_{corner}.sdc"
     for replacement in args.replace:
         view, _, path = replacement.partition("=")
         if view not in files:
@@ -642,8 +663,9 @@ def main():
 
     # the ports as each mode sees them, and the budgets of its synchronous ports
     expected, budgets = {}, {}
+    sdc_key = (lambda mode, corner: f"sdc_{mode}_{corner}") if args.sdc_by_corner else (lambda mode, corner: f"sdc_{mode}")
     for mode in args.modes:
-        sdc = files[f"sdc_{mode}"]
+        sdc = files[sdc_key(mode, args.corners[0])]
         expected[mode] = mode_ports(ports, mode, sdc.read_text() if sdc.is_file() else "")
         budgets[mode] = {}
         for name, port in expected[mode].items():
@@ -717,20 +739,27 @@ def main():
     sdc_corners = [corner for corner in args.corners if files[f"spef_{corner}"].is_file()]
     if args.no_parasitics:
         sdc_corners = sdc_corners[:1]
+    memory_derates = {}
     for mode in args.modes:
-        sdc = files[f"sdc_{mode}"]
-        if not sdc.is_file():
-            continue
-        check_sdc_text(report, mode, sdc.read_text())
-        if not files["netlist"].is_file():
-            continue
-        # a copy of the constraints in an empty folder, read with no
-        # environment, so that nothing of the build machine can help
-        folder = work / f"sdc_{mode}"
-        folder.mkdir(exist_ok=True)
-        copy = folder / f"{block}_{mode}.sdc"
-        copy.write_text(sdc.read_text())
+        for corner in (args.corners if args.sdc_by_corner else [None]):
+            sdc = files[sdc_key(mode, corner)]
+            if not sdc.is_file():
+                continue
+            check_sdc_text(report, mode if corner is None else f"{mode} {corner}", sdc.read_text())
+            memory_derates[(mode, corner)] = re.findall(
+                r"^set_timing_derate (-cell_delay|-cell_check) (-early|-late) ([0-9.]+) \[get_lib_cells \{(fake\w+)/",
+                sdc.read_text(), flags=re.M)
+    for mode in args.modes:
         for corner in sdc_corners:
+            sdc = files[sdc_key(mode, corner)]
+            if not sdc.is_file() or not files["netlist"].is_file():
+                continue
+            # a copy of the constraints in an empty folder, read with no
+            # environment, so that nothing of the build machine can help
+            folder = work / (f"sdc_{mode}_{corner}" if args.sdc_by_corner else f"sdc_{mode}")
+            folder.mkdir(exist_ok=True)
+            copy = folder / sdc.name
+            copy.write_text(sdc.read_text())
             libs = kit_libraries(platform, corner) + [f"{platform}/lib/NLDM/{memory}.lib" for memory in sorted(memories)]
             settings = {"libs": tcl_list(libs), "netlist": files["netlist"], "block": block, "sdc": copy.name,
                         "spef": "{}" if args.no_parasitics else files[f"spef_{corner}"]}
@@ -753,7 +782,8 @@ def main():
         for corner in sdc_corners:
             if f"sdc_{mode}_{corner}" in outputs:
                 sdc_results[(mode, corner)] = check_sdc_session(report, mode, corner, outputs[f"sdc_{mode}_{corner}"],
-                                                                clock_entries, budgets[mode])
+                                                                clock_entries, budgets[mode],
+                                                                files[sdc_key(mode, corner)].read_text())
     if "gds" in outputs:
         check_gds(report, outputs["gds"], block, masters, memories, die)
 
@@ -761,6 +791,19 @@ def main():
         clocks = ", ".join(f"{name} {period:g} ps" for name, (period, _) in created.items())
         timing = f", worst setup {slack[0]:.1f} ps, hold {slack[1]:.1f} ps" if slack else ""
         report.note(f"SDC {mode} at {corner}: clocks {clocks}{timing}")
+    # the memories' derates as each SDC sets them, alike for every memory
+    for (mode, corner), found in sorted(memory_derates.items(), key=lambda item: (item[0][0], str(item[0][1]))):
+        where = f"SDC {mode}" + (f" at {corner}" if corner else "")
+        kinds = {}
+        for kind, edge, value, memory in found:
+            kinds.setdefault((kind, edge), set()).add(value)
+        for (kind, edge), values in kinds.items():
+            if len(values) != 1:
+                report.fail(where, f"memories differ in {kind} {edge} derate: {', '.join(sorted(values))}")
+        if not kinds:
+            report.fail(where, "no memory derate")
+        report.note(f"{where}: memory derates " + ", ".join(
+            f"{kind[1:]} {edge[1:]} {sorted(values)[0]}" for (kind, edge), values in sorted(kinds.items())))
 
     def worst(slacks, names):
         values = [slacks.get(name, (None, None)) for name in names]
