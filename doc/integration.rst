@@ -344,6 +344,87 @@ sign-off's structure and crossing checks judge. The proof of the final
 netlist fails on a copy with the first output register of the soft values
 given an inverted D input (run record *Hand-off checks of release 1.3*).
 
+Release 1.3.1: constraints and the memories' timing
+---------------------------------------------------
+
+Release 1.3.1 is release 1.3's layout, byte for byte, under constraints
+that time the memories by corner. The chip should use release 1.3.1's
+constraints and views; release 1.3's stay as released.
+
+The memories have a typical view only (0.7 V, 25 C). Until release 1.3
+the constraints derated them by 10% at every corner, early and late, and
+left their setup and hold checks as the view gives them (50 ps each).
+From release 1.3.1 the slow and fast corners of a memory are modelled by
+how the kit's own flops move from TT: ``scripts/memory_ratios.py`` reads
+the clock-to-output delay and the setup and hold of ``DFFHQNx1`` to
+``DFFHQNx3`` in the LVT, RVT, SLVT and SRAM flavours at the memories'
+clock slews, loads and data slews, and takes the most pessimistic ratio
+(its output, ``scripts/memory_ratios.txt``, lists every one). This is a
+model taken from the kit's flops, not from a memory; a memory compiler's
+own corner views, when the chip has them, replace it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Read (clock to output), late
+     - Read, early
+     - Setup check
+     - Hold check
+   * - SS
+     - x1.71 (ratio 1.63 with the 5% on-chip variation of every cell)
+     - x0.90 (the floor; a faster read is the pessimistic side for hold)
+     - x2.02
+     - x1.92
+   * - TT
+     - x1.10
+     - x0.90
+     - x1.10
+     - x1.10
+   * - FF
+     - x1.10 (the floor; a slower read is the pessimistic side for setup)
+     - x0.627 (ratio 0.66 with the 5% variation)
+     - x1.10 (ratio 1.01, below the floor)
+     - x1.11
+
+On the memories' views this is a read of 373 ps late at SS (240 ps
+before) and 137 ps early at FF (196 ps before), a setup of 101 ps and a
+hold of 96 ps at SS, and a hold of 55.5 ps at FF (run record *Memory
+timing by corner*). No derate is below the 10% that a view of one corner
+gets, in either direction.
+
+The constraint files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``constraints/fde.sdc``, then ``constraints/memory_corners.sdc``
+     - the sources, read in this order in one mode (``SDC_MODE`` or the
+       sign-off's ``SIGNOFF_MODE``: ``func`` or ``shift``) and one corner
+       (``SDC_CORNER`` or ``SIGNOFF_CORNER``: ``slow``, ``typical`` or
+       ``fast``, or ``SS``, ``TT``, ``FF``). A session that holds the slow
+       and fast corners together names both and gets the more pessimistic
+       derate in each direction. The second file stops with an error when
+       no corner is named.
+   * - ``fde_func_slow.sdc`` ... ``fde_shift_fast.sdc`` in
+       ``build/fde_corners/handoff``
+     - the same constraints as written out for each mode and corner, each
+       in a session of its own, with the ports' reference registers of
+       that corner; read the one of the corner being timed
+
+``make corners-handoff`` writes release 1.3.1's views under
+``build/fde_corners/handoff``: the six Liberty views and six SDC files,
+the three SPEF files, and release 1.3's GDS, abstract and netlist. No
+memory pin is a port and every memory's read data is registered in its
+wrapper, so the Liberty views differ from release 1.3's only where a path
+ends at a memory: the minimum period of ``clk`` at SS (877.98 ps in
+release 1.3, 886.67 ps; the worst internal path is a memory address at
+SS), and in ``shift`` the setup of ``scan_en``, which reaches memory
+inputs, by the growth of the memories' setup check (51 ps at SS, 5 ps at
+TT and FF). The views at TT and FF in ``func`` are unchanged.
+
 Reading the views back
 ----------------------
 

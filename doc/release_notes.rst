@@ -20,6 +20,13 @@ gives its ports and registers.
      - Sign-off configuration
      - Sign-off command
      - Specification
+   * - 1.3.1
+     - ``58cb2e3``
+     - run 9, release 1.3's layout unchanged, with the memories timed by
+       corner
+     - ``signoff/fde_corners.toml``
+     - SIGNOFF PASS, 29 passed (first run, which wrote the record)
+     - not signed off against the layer plan (open)
    * - 1.3
      - ``dcaa28e``
      - run 9, the RTL with memory access per word laid out afresh in
@@ -60,6 +67,150 @@ the core), because the best grid on M8 and M9 alone dropped 7.07% (VDD)
 and 5.80% (VSS) at sign-off against the 3% limit (run record *Power grid
 on M8 and M9*). The sign-off command does not judge the layer plan, and
 the item stays open in its pending list under ``layer_plan``.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3's layout, byte for byte, under constraints
+that time the nine memories at the slow and fast corners. The memories
+have typical views only (0.7 V, 25 C), and until release 1.3 the
+constraints derated them by a flat 10% at every corner and did not derate
+their setup and hold checks, which is the sign-off's floor for such an
+instance and no model of a corner. The run record is *Memory timing by
+corner*.
+
+How the memories are timed
+--------------------------
+
+``scripts/memory_ratios.py`` reads the kit's flops (``DFFHQNx1`` to
+``DFFHQNx3`` in the LVT, RVT, SLVT and SRAM flavours) at SS, TT and FF,
+at the table points that the memories' pins see in this layout, and
+takes the most pessimistic ratio of each arc to TT. The SRAM flavour, the
+kit's threshold for memory arrays, moves most. This is a model taken from
+the kit's flops, not from the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ratios (read, setup, hold)
+     - Derates on the memories (delay late, early; setup check; hold check)
+   * - SS
+     - 1.63, 2.02, 1.92
+     - 1.7115, 0.90; 2.02; 1.92
+   * - TT
+     - 1, 1, 1
+     - 1.10, 0.90; 1.10; 1.10 (the floor)
+   * - FF
+     - 0.66, 1.01, 1.11
+     - 1.10, 0.627; 1.10; 1.11
+
+A delay derate is the ratio with the 5% on-chip variation of every other
+cell; a check derate is the ratio. In the direction where a corner's
+ratio would be optimistic (an earlier read at SS, a later read or a
+smaller setup at FF) the floor of 10% stands. The memories' read is then
+373 ps late at SS and 137 ps early at FF, against 240 and 196 ps before;
+their setup 101 ps and hold 96 ps at SS, and hold 55.5 ps at FF, against
+50 ps.
+
+Constraint files for the chip: ``constraints/fde.sdc`` and then
+``constraints/memory_corners.sdc``, in one mode and one corner
+(``SDC_CORNER`` or ``SIGNOFF_CORNER``), or the hand-off folder's SDC of
+that mode and corner (``build/fde_corners/handoff/fde_MODE_CORNER.sdc``).
+Releases 1.0 to 1.3 keep ``constraints/fde.sdc`` alone, as released, and
+still build byte for byte.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.3 (memories derated 10%)
+     - Release 1.3.1
+     - Run
+   * - setup, ``func``, SS / TT / FF
+     - no violation
+     - +15.3 / +257.3 / +353.8 ps
+     - +7.7 / +257.3 / +353.8 ps
+     - sign-off
+   * - setup, ``shift``, SS / TT / FF
+     - no violation
+     - +5,143.7 / +5,394.9 / +5,532.8 ps
+     - +5,092.7 / +5,389.9 / +5,527.8 ps
+     - sign-off
+   * - hold, both modes, SS / TT / FF
+     - no violation
+     - +29.1 / +17.1 / +8.5 ps
+     - +29.1 / +17.1 / +8.5 ps
+     - sign-off
+   * - memory read data to its register, setup / hold, worst corner
+     - no violation
+     - +534.8 (SS) / +122.9 (SS) ps
+     - +401.5 (SS) / +84.7 (FF) ps
+     - ``make corners-timing``
+   * - memory inputs, setup, SS
+     - no violation
+     - +52.3 ps
+     - +1.3 ps
+     - ``make corners-timing``
+   * - memory inputs, hold, SS / TT / FF
+     - no violation
+     - +79.3 / +40.6 / +18.0 ps
+     - +33.3 / +35.6 / +12.5 ps
+     - ``make corners-timing``
+   * - power at TT, line rate
+     - at most 62 mW
+     - 56.19 mW
+     - 56.19 mW
+     - sign-off goal
+   * - leakage (``leakage_power_mw``)
+     - at most 1.2315 mW
+     - 1.2175 mW
+     - 1.2175 mW
+     - sign-off goal
+
+The project's sessions (``make corners-timing``) time the layout on the
+hand-off SPEF, one mode and corner a session; the sign-off extracts
+afresh. The two agree on the path that binds, a memory read address at
+SS (+1.3 ps there, +7.7 ps in the sign-off).
+
+What the chip sees change
+-------------------------
+
+- The layout, GDS, abstract and netlist are release 1.3's.
+- The hand-off folder (``make corners-handoff``, under
+  ``build/fde_corners/handoff``) holds an SDC for each mode and corner in
+  place of one for each mode, since the memories' derates and the ports'
+  reference registers differ by corner. ``make corners-handoff-check``
+  reads every view back (no findings).
+- The Liberty views differ from release 1.3's in the minimum period of
+  ``clk`` at SS (877.98 to 886.67 ps) and, in ``shift``, in the setup of
+  ``scan_en``, which reaches memory inputs (51 ps at SS, 5 ps at TT and
+  FF).
+
+Release sign-off
+----------------
+
+Release 1.3.1's whole sign-off in the project's folder (``signoff run
+signoff/fde_corners.toml --record -j 8``, 16 minutes 4 seconds) gave
+``SIGNOFF PASS fde_corners: 29 passed``, with frozen, antenna, rebuilt,
+levels and record not applicable; the record had no row of release 1.3.1
+and was written (15 figures), not compared.
+
+Open items of release 1.3.1
+---------------------------
+
+- The memories' corners are the kit's flops' ratios, not a memory's: a
+  memory's bit lines, sense amplifiers and self-timed read can move
+  otherwise, so the typical-only memory views stay open.
+- The sign-off refuses a ``[frozen]`` table whose start is the final
+  layout itself, so ``signoff/fde_corners.toml`` has none; ``make
+  corners-layout-check`` holds the layout to release 1.3's byte for byte
+  in its place.
+- The open items of release 1.3 stand, the layer plan among them.
 
 Release 1.3
 ===========
@@ -341,7 +492,7 @@ These ran after the release on run 9's layout, which they leave unchanged
 - The sign-off's DRC deck over the die: the default draw and 32 further
   draws of its ``drc`` check (seeds listed in ``DRC_DRAW_SEEDS``) each
   passed, with no marker outside the rules that stock blocks break, so the
-  layout stays as released and no release 1.3.1 was made. Together they
+  layout stays as released and no ECO was made. Together they
   ran the deck on all 256 of the die's windows of 10 um, on a rebuild of
   run 9 with the same final DEF. The last two, (9,1) and (31,6), inside
   memories, are drawn by seeds 1135 and 1009, which

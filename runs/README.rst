@@ -133,10 +133,24 @@ something.
        (run record *Hand-off checks of release 1.3*)
      - 11,772 placed
      - *Power at line rate, release 1.3 (runs 8 and 9)*
+   * - 9, release 1.3.1
+     - ``58cb2e3``
+     - run 9's layout, byte for byte, timed with the memories by corner
+       (``constraints/memory_corners.sdc``); no path failed, so no ECO;
+       whole sign-off passed (29 passed, the record written)
+     - +7.7
+     - 0
+     - +8.5 (FF)
+     - not routed again
+     - not routed again
+     - default draw passed (52 windows); the layout is run 9's, whose
+       draws covered all 256 windows
+     - 11,772 placed
+     - *Memory timing by corner*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed
 layout* (paths of run 4), *Own checks on planted faults*, *Hand-off
-read-back on a bad input* and *Hand-off checks of release 1.3* (the DRC
+read-back on a bad input*, *Hand-off checks of release 1.3* (the DRC
 deck on further draws of run 9's windows, and the proof of its final
-netlist).
+netlist) and *Memory timing by corner* (release 1.3.1).

@@ -14,6 +14,21 @@ fde,setup_slack_ns,0.028803
 fde,synth_cells,59442
 fde,timed_endpoints,88163
 fde,wire_length_um,332856
+fde_corners,bench_block_cycles,256
+fde_corners,bench_track_latency_cycles,1142
+fde_corners,cell_area_um2,11771.9
+fde_corners,core_area_um2,24863
+fde_corners,die_area_um2,25548.8
+fde_corners,excepted_endpoints,346
+fde_corners,exceptions,8
+fde_corners,hold_slack_ns,0.008459
+fde_corners,max_delays_ns,0.888
+fde_corners,period_ns,0.888
+fde_corners,power_mw,56.1942
+fde_corners,setup_slack_ns,0.007729
+fde_corners,synth_cells,60575
+fde_corners,timed_endpoints,89106
+fde_corners,wire_length_um,343271
 fde_eco,bench_block_cycles,256
 fde_eco,bench_track_latency_cycles,1142
 fde_eco,cell_area_um2,11549

@@ -129,3 +129,15 @@ within 0.5 ps. The final stage's own report, with three corners in one
 session, gives the same setup and hold slack as one corner a session.
 None of the changes named above was tried. Paths at TT, setup in
 ``shift`` and the ``ring_clk`` domain were not examined.
+
+Memory groups, release 1.3.1
+============================
+
+For release 1.3.1, ``make corners-timing`` adds the memories' groups to
+the worst paths: (a) memory read data to its register, setup and hold;
+(b) the setup of the memories' address, enable, write data and mask
+inputs; (c) their hold; and (d) the whole design, each in both modes at
+SS, TT and FF, before and after the memories are timed by corner. Its
+generated ``memory_timing_1.3.1.txt`` beside this record holds the table
+and the worst path of each group after, on run 9's layout (run record
+*Memory timing by corner*).
