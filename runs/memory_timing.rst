@@ -211,6 +211,11 @@ the worst path of each group. Worst slack in ps, ``func``:
 
 In ``shift`` (10 ns) the setup groups keep over 5 ns (b: 5,133.0 /
 5,082.0 ps at SS) and the hold groups equal ``func``'s. Every path meets.
+``scripts/memory_timing.py`` fails on a missing session file or group and
+on a negative slack after: given a copy of the sessions' files with one
+worst-path file removed and the FF hold of group (c) set to -3.5 ps, it
+printed both (``shift_typical: no figures or no paths``; ``(c) memory
+inputs, hold misses in func at fast: -3.5 ps``) and exited 1.
 
 The sign-off's own timing, with its own extraction (``signoff run ...
 --only timing``, each with its own ``--out``), gives for the whole design
@@ -278,10 +283,15 @@ Release 1.3.1
   registers differ by corner), three SPEF files, and release 1.3's GDS,
   abstract and netlist. ``make corners-handoff-check`` read them back
   with no findings, and listed the memories' derates in each SDC, alike
-  for all four memory cells. The timer's warning of a derate over 2 is
-  accepted only on a memory's check derate; given an SDC with one
-  memory's late derate changed to 1.5, the check failed (``memories
-  differ in -cell_delay -late derate: 1.5000, 1.7115``, exit 1). Against
+  for all four memory cells. Its first read-back failed with 8 findings,
+  the timer's warning of a derate over 2 on each memory's setup check at
+  SS; the check now accepts that warning only on a line that sets a
+  memory's check derate. Given an SDC with one
+  memory's late delay derate changed to 1.5, the check failed
+  (``memories differ in -cell_delay -late derate: 1.5000, 1.7115``, exit
+  1); given one with it changed to 2.02, it failed on the warning as well
+  (``read: Warning 469: ... line 284, derating factor greater than
+  2.0.``, exit 1). Against
   release 1.3's views, the Liberty views differ only in the minimum period
   of ``clk`` at SS (877.98 to 886.67 ps) and, in ``shift``, in the setup
   of ``scan_en``, which reaches memory inputs (51 ps at SS, 5 ps at TT
