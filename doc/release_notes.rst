@@ -25,7 +25,7 @@ gives its ports and registers.
      - run 9, release 1.3's layout unchanged, with the memories timed by
        corner
      - ``signoff/fde_corners.toml``
-     - SIGNOFF PASS, 29 passed (first run, which wrote the record)
+     - SIGNOFF PASS, 30 passed (release run)
      - not signed off against the layer plan (open)
    * - 1.3
      - ``dcaa28e``
@@ -199,6 +199,14 @@ signoff/fde_corners.toml --record -j 8``, 16 minutes 4 seconds) gave
 ``SIGNOFF PASS fde_corners: 29 passed``, with frozen, antenna, rebuilt,
 levels and record not applicable; the record had no row of release 1.3.1
 and was written (15 figures), not compared.
+
+``signoff run signoff/fde_corners.toml --release -j 6`` in the project's
+folder at commit ``991424f``, with its own ``--out``, gave ``SIGNOFF PASS
+fde_corners: 30 passed`` (frozen, antenna, rebuilt and levels not
+applicable), the record check 17 of 17, in 19 minutes 6 seconds beside a
+clean-clone build (excerpt ``runs/release_run_1.3.1.txt``). The release
+bars count the design's own bench alone for mutants: 26 of 30 and 18 of
+20 caught, as for release 1.3.
 
 Open items of release 1.3.1
 ---------------------------

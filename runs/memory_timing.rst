@@ -313,6 +313,11 @@ gatesim) passed as for release 1.3; the timing checks passed with the
 new constraints (slack 36 of 36, sdc 21 of 21, with the note
 ``derating factor greater than 2.0`` on the memories' setup check).
 
+``signoff run signoff/fde_corners.toml --release -j 6``, with its own
+``--out``, at commit ``991424f`` on the same build took 19 minutes 6
+seconds and gave ``SIGNOFF PASS fde_corners: 30 passed``, the record 17 of
+17 (excerpt ``release_run_1.3.1.txt`` beside this record).
+
 What was not run
 ================
 
