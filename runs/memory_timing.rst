@@ -318,6 +318,21 @@ new constraints (slack 36 of 36, sdc 21 of 21, with the note
 seconds and gave ``SIGNOFF PASS fde_corners: 30 passed``, the record 17 of
 17 (excerpt ``release_run_1.3.1.txt`` beside this record).
 
+A clean clone of commit ``991424f`` with an empty build folder ran ``make
+signoff`` at 8 threads in 2 hours 14 minutes 22 seconds, beside the
+release run above. Every release's final DEF was byte for byte as
+released (``d16b7d3f...``, ``84409f62...``, ``10862eb6...``,
+``f2c26a47...``, ``68804c91...``, ``94a0f69c...``); release 1.3's own
+checks passed, its whole sign-off gave ``SIGNOFF PASS fde_words: 30
+passed`` and its 33 DRC draws each passed (412 to 517 s) over every
+window. Release 1.3.1's own checks then passed: the layout equal to
+release 1.3's byte for byte (DEF ``94a0f69c...``, GDS ``ae7378a9...`` of
+that build), the kit's ratios equal to the committed table, the timing by
+group equal to the committed excerpt but for its commit line, and the
+hand-off read-back with no findings. Its whole sign-off gave ``SIGNOFF
+PASS fde_corners: 29 passed``, the record 17 of 17; the lock check had
+nothing to compare in a clone outside the project's folder.
+
 What was not run
 ================
 
