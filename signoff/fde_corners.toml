@@ -1,4 +1,4 @@
-include = ["signoff/fde.limits.toml", "signoff/fde_block.toml"]
+include = ["signoff/fde.limits.toml", "signoff/fde_block.toml", "signoff/fde_bumps.toml"]
 name = "fde_corners"
 design = "design_words.json"
 

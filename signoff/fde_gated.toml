@@ -1,4 +1,4 @@
-include = ["signoff/fde.limits.toml", "signoff/fde_block.toml", "signoff/fde_modes.toml"]
+include = ["signoff/fde.limits.toml", "signoff/fde_block.toml", "signoff/fde_bumps.toml", "signoff/fde_modes.toml"]
 name = "fde_gated"
 design = "design_gated.json"
 

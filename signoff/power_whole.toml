@@ -3,7 +3,7 @@
 #   signoff run signoff/power_whole.toml --only power,ir -D release=1.2 \
 #     -D design=design_gated.json -D layout=build/fde_gated_eco/final \
 #     -D synth=build/fde_gated/synth/fde.v --out build/signoff/power_whole_1.2
-include = ["signoff/fde.limits.toml", "signoff/fde_block.toml", "signoff/fde_modes.toml"]
+include = ["signoff/fde.limits.toml", "signoff/fde_block.toml", "signoff/fde_bumps.toml", "signoff/fde_modes.toml"]
 name = "power_whole_$release"
 design = "$design"
 
