@@ -1,38 +1,7 @@
 """Corner ratios of the kit's flops, which stand for the memories' arcs.
 
-The memories have a typical view only (0.7 V, 25 C). A memory latches its
-address, enables and write data at its clock edge, as a flop latches D,
-and drives its read data some time after that edge, as a flop drives Q.
-Its corners are therefore modelled by how the kit's own flops move from
-TT to SS and to FF:
-
-- cells: DFFHQNx1, DFFHQNx2 and DFFHQNx3, the rising-edge flops of the
-  kit's SEQ libraries;
-- flavours: LVT, RVT, SLVT and SRAM. The SRAM flavour is the kit's
-  threshold for memory arrays, the nearest that the kit has to a memory;
-  the three logic flavours are read too, since a memory's periphery is
-  logic, and the most pessimistic of all is taken;
-- arcs: CLK to QN (cell_rise and cell_fall) for the clock-to-output delay,
-  and the setup_rising and hold_rising constraints of D (rise and fall)
-  for the input checks;
-- table points: clock transition 10, 20 and 40 ps (the memories' clock
-  pins see about 20 ps at TT in this layout); for the delay, loads of
-  1.44, 2.88 and 5.76 fF, the points that the three cells share (read data
-  carries up to 4.8 fF); for the checks, data
-  transition 10, 20, 40 and 80 ps (the memories' inputs see up to about
-  100 ps). A check whose TT value is under 10 ps gives no ratio and is
-  counted as left out: hold times lie near or below zero, and the kit's
-  setup tables step by 2.44 ps, so that a value under 10 ps is known to
-  about an eighth, and a ratio of two such values to about a quarter.
-
-For each corner the most pessimistic ratio of each arc is chosen: at SS
-the largest delay, setup and hold ratios; at FF the smallest delay ratio
-(early) and the largest hold and setup ratios.
-
-A missing library, cell, arc or table point fails the run (exit 1).
-Usage: memory_ratios.py --lib-dir DIR [--out FILE] [--check-sdc SDC]
-With --check-sdc, the memory_ratio entries of that SDC must equal the
-chosen ratios, rounded to two places.
+The model and its table points are described in the run record "Memory
+timing by corner". Fails on a missing library, cell, arc or table point.
 """
 
 import argparse
