@@ -10,22 +10,27 @@ include tools/tools.mk
 include tools/sim.mk
 
 export BUILD_DIR RTL_FILES SDC_FILE
+
+# the constraints that the flow's stages read: from release 1.4 on
+# (MEMORY_CORNERS=1) the memories' corner derates too
+FLOW_SDC = $(SDC_FILE) $(if $(filter 1,$(MEMORY_CORNERS)),constraints/memory_corners.sdc)
 export NETLIST = $(BUILD_DIR)/synth/fde.v
 export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 
 # every release's layout: release 1.0's routed block, the leakage
 # recovery on it (release 1.1), the gated RTL laid out afresh with the
-# recovery on it (release 1.2), and the RTL with memory access per word
-# laid out the same way (release 1.3); then release 1.3's own checks, its
-# whole sign-off and the sign-off's DRC deck on further draws of windows;
-# then release 1.3.1 (release 1.3's layout with the memories timed by
-# corner), its own checks and its whole sign-off
-signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout
-	$(MAKE) words-checks
-	signoff run signoff/fde_words.toml
-	$(MAKE) words-drc-draws
-	$(MAKE) corners-checks
-	signoff run signoff/fde_corners.toml
+# recovery on it (release 1.2), the RTL with memory access per word laid
+# out the same way (release 1.3), its copy timed with the memories by
+# corner (release 1.3.1), and release 1.3's RTL laid out afresh on the
+# grid of M8 and M9 (release 1.4); then release 1.4's own checks, its
+# whole sign-off and the sign-off's DRC deck on further draws of windows.
+# The earlier releases' checks and sign-offs run by their own targets
+# (signoff-1.0 to signoff-1.3.1)
+signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout corners-layout grid-eco-layout
+	$(MAKE) corners-layout-check layer-plan-1.3
+	$(MAKE) grid-checks
+	signoff run signoff/fde_grid.toml
+	$(MAKE) grid-drc-draws
 
 # release 1.2 alone, with its own checks and sign-off
 signoff-1.2: gated-eco-layout
@@ -94,7 +99,7 @@ $(NETLIST): $(SUMS)/rtl_files.txt $(call sums,$(RTL_FILES) $(SDC_FILE) tools/syn
 	$(call run_synth,$(BUILD_DIR)/synth)
 	$(call run_synchronizers,$(SYNCHRONIZERS),$(BUILD_DIR)/synth/synchronizers.log)
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(NETLIST) $(call sums,flow/floorplan.tcl $(SDC_FILE)) $(SUMS)/settings_floorplan.sha256
+$(BUILD_DIR)/2_1_floorplan.odb: $(NETLIST) $(call sums,flow/floorplan.tcl $(FLOW_SDC)) $(SUMS)/settings_floorplan.sha256
 	@mkdir -p $(LOGS)
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
@@ -112,7 +117,7 @@ $(BUILD_DIR)/3_1_scan_stitch.odb: $(BUILD_DIR)/2_3_scan_swap.odb $(call sums,flo
     $(SUMS)/settings_placement.sha256 $(SUMS)/settings_scan.sha256
 	$(call run_pnr,flow/scan_stitch.tcl,$(LOGS)/3_1_scan_stitch.log)
 
-$(BUILD_DIR)/3_2_place.odb: $(BUILD_DIR)/3_1_scan_stitch.odb $(call sums,flow/place.tcl flow/spares.tcl $(SDC_FILE)) $(SUMS)/settings_placement.sha256
+$(BUILD_DIR)/3_2_place.odb: $(BUILD_DIR)/3_1_scan_stitch.odb $(call sums,flow/place.tcl flow/spares.tcl $(FLOW_SDC)) $(SUMS)/settings_placement.sha256
 	$(call run_pnr,flow/place.tcl,$(LOGS)/3_2_place.log)
 
 $(BUILD_DIR)/fde_place.png: $(BUILD_DIR)/3_2_place.odb $(call sums,flow/picture.tcl)
@@ -126,15 +131,15 @@ TIMING_SETTINGS = $(SUMS)/settings_timing.sha256
 # release 1.2 places its memory gates by a script of its own
 CTS_SCRIPT ?= flow/cts.tcl
 
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,$(CTS_SCRIPT) flow/scan_order.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb $(call sums,$(CTS_SCRIPT) flow/scan_order.tcl $(FLOW_SDC)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_clock.sha256
 	$(call run_pnr,$(CTS_SCRIPT),$(LOGS)/4_1_cts.log)
 
-$(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_1_cts.odb $(call sums,flow/route.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+$(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_1_cts.odb $(call sums,flow/route.tcl $(FLOW_SDC)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_routing.sha256
 	$(call run_pnr,flow/route.tcl,$(LOGS)/5_1_route.log)
 
-$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_1_route.odb $(call sums,flow/eco.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_1_route.odb $(call sums,flow/eco.tcl $(FLOW_SDC)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_routing.sha256 $(SUMS)/settings_eco.sha256
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/5_2_eco.log)
 
@@ -144,7 +149,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FINAL_DIR)/fde.odb: $(BUILD_DIR)/5_2_eco.odb $(call sums,flow/final.tcl $(SDC_FILE)) $(TIMING_SETTINGS) \
+$(FINAL_DIR)/fde.odb: $(BUILD_DIR)/5_2_eco.odb $(call sums,flow/final.tcl $(FLOW_SDC)) $(TIMING_SETTINGS) \
     $(SUMS)/settings_routing.sha256 $(SUMS)/settings_supply.sha256
 	@mkdir -p $(FINAL_DIR)
 	$(call run_pnr,flow/final.tcl,$(LOGS)/6_final.log)
@@ -339,7 +344,7 @@ model-test:
 
 # tests of the project's scripts on small inputs written by the tests
 script-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_drc_windows.py tests/test_memory_ratios.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_drc_windows.py tests/test_memory_ratios.py tests/test_layer_plan_check.py
 
 UNIT_TESTS = $(sort $(wildcard tests/unit/*.py))
 
@@ -455,7 +460,7 @@ ECO_MODES ?= func shift
 
 # the swaps, then setup and hold at SS and FF, one corner a session
 $(ECO_FINAL)/fde.odb: $(FINAL_DIR)/fde.odb $(HANDOFF_DIR)/fde_slow.spef $(HANDOFF_DIR)/fde_fast.spef \
-    $(ECO_DIR)/cell_leakage.tsv $(call sums,flow/leakage_eco.tcl flow/leakage_check.tcl $(SDC_FILE)) \
+    $(ECO_DIR)/cell_leakage.tsv $(call sums,flow/leakage_eco.tcl flow/leakage_check.tcl $(FLOW_SDC)) \
     $(TIMING_SETTINGS) $(SUMS)/settings_leakage.sha256
 	@mkdir -p $(ECO_DIR)/logs
 	RVT_LIBS=1 ECO_DIR=$(ECO_DIR) ECO_MODES="$(ECO_MODES)" $(call run_pnr,flow/leakage_eco.tcl,$(ECO_DIR)/logs/leakage_eco.log)
@@ -525,8 +530,12 @@ equiv_fault = mkdir -p $(2)/net; \
 	if [ $$status -eq 1 ]; then echo "planted fault found: the proof exits 1"; \
 	else echo "FAIL: the proof on the planted fault exits $$status, not 1"; exit 1; fi; }
 
+# the inverter ahead of one register made a buffer; the recovery may have
+# swapped it to RVT (release 1.4: EQUIV_FAULT_FLAVOUR=R)
+EQUIV_FAULT_FLAVOUR ?= L
 eco-equivalence-fault: $(ECO_DIR)/handoff/fde.v
-	$(call equiv_fault,--register 'u_hold.soft_data[0]$$_DFF_P_' --cell INVx1_ASAP7_75t_L --to BUFx2_ASAP7_75t_L,$(ECO_DIR)/equivalence_fault)
+	$(call equiv_fault,--register 'u_hold.soft_data[0]$$_DFF_P_' --cell INVx1_ASAP7_75t_$(EQUIV_FAULT_FLAVOUR) \
+	  --to BUFx2_ASAP7_75t_$(EQUIV_FAULT_FLAVOUR),$(ECO_DIR)/equivalence_fault)
 
 eco-equivalence-fault-deep: $(ECO_DIR)/handoff/fde.v
 	$(call equiv_fault,--cell AND2x2_ASAP7_75t_R --to OR2x2_ASAP7_75t_R,$(ECO_DIR)/equivalence_fault_deep)
@@ -719,7 +728,9 @@ DRC_DRAWS = default $(foreach seed,$(DRC_DRAW_SEEDS),seed$(seed))
 DRC_DRAW_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 24 29 77 87 13 28 15 20 25 27 71 85 152 224 581 169 345 585 1009 1135
 DRC_DRAW_JOBS = 3
 DRC_DRAW_CORES = 4
-DRC_DRAW_DIR = build/signoff/drc_words
+DRC_DRAW_DIR ?= build/signoff/drc_words
+DRC_CONFIG ?= signoff/fde_words.toml
+DRC_GDS ?= $(WORDS_ECO)/final/fde.gds
 
 .PHONY: words-drc-draws words-drc-windows
 words-drc-draws:
@@ -729,9 +740,9 @@ words-drc-draws:
 words-drc-windows:
 	python3 scripts/drc_windows.py --die 319.68 79.92 --window 10 $(foreach draw,$(DRC_DRAWS),$(DRC_DRAW_DIR)/$(draw))
 
-$(DRC_DRAW_DIR)/%.log: $(WORDS_ECO)/final/fde.gds
+$(DRC_DRAW_DIR)/%.log: $(DRC_GDS)
 	@mkdir -p $(DRC_DRAW_DIR)
-	signoff run signoff/fde_words.toml --only drc $(if $(filter seed%,$*),--seed $(patsubst seed%,%,$*)) \
+	signoff run $(DRC_CONFIG) --only drc $(if $(filter seed%,$*),--seed $(patsubst seed%,%,$*)) \
 	  -j $(DRC_DRAW_CORES) --out $(DRC_DRAW_DIR)/$* > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -740,8 +751,9 @@ $(DRC_DRAW_DIR)/%.log: $(WORDS_ECO)/final/fde.gds
 # constraints/fde.sdc, with SDC_CORNER naming the corner. Its layout is a
 # copy of release 1.3's final one; its hand-off views are written afresh,
 # a Liberty view and an SDC for each mode and corner, one a session
-CORNERS_BUILD = build/fde_corners
-CORNERS_HANDOFF = $(CORNERS_BUILD)/handoff
+CORNERS_BUILD ?= build/fde_corners
+CORNERS_HANDOFF ?= $(CORNERS_BUILD)/handoff
+CORNERS_LEF ?= $(WORDS_ECO)/handoff/fde.lef
 CORNERS_SDC = constraints/fde.sdc constraints/memory_corners.sdc
 CORNERS_LAYOUT = fde.odb fde.def fde.v fde.gds
 CORNERS_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -757,6 +769,10 @@ corners-layout: words-eco-layout
 	done
 
 corners-handoff: corners-layout
+	$(MAKE) corner-views
+
+.PHONY: corner-views
+corner-views:
 	$(MAKE) $(CORNERS_HANDOFF)/fde.gds $(CORNERS_HANDOFF)/fde.v $(CORNERS_HANDOFF)/fde.lef $(CORNERS_VIEWS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(CORNERS_HANDOFF)/fde_$(corner).spef)
 
@@ -765,7 +781,7 @@ $(CORNERS_HANDOFF)/fde.gds $(CORNERS_HANDOFF)/fde.v: $(CORNERS_HANDOFF)/%: $(COR
 	@mkdir -p $(CORNERS_HANDOFF)
 	cp $< $@
 
-$(CORNERS_HANDOFF)/fde.lef: $(WORDS_ECO)/handoff/fde.lef
+$(CORNERS_HANDOFF)/fde.lef: $(CORNERS_LEF)
 	@mkdir -p $(CORNERS_HANDOFF)
 	cp $< $@
 
@@ -820,11 +836,15 @@ memory-ratios:
 # release 1.3's final layout timed by group in each mode at SS, TT and FF,
 # with the flat memory derate (before) and by corner (after), one mode
 # and corner a session: figures and worst paths in runs/memory_timing_1.3.1.txt
-MEMORY_TIMING_FILE = runs/memory_timing_1.3.1.txt
+MEMORY_TIMING_FILE ?= runs/memory_timing_1.3.1.txt
 MEMORY_TIMING_DIR = $(CORNERS_BUILD)/memory_timing
 MEMORY_TIMING_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 corners-timing: corners-handoff
+	$(MAKE) memory-timing
+
+.PHONY: memory-timing
+memory-timing:
 	$(MAKE) corners-timing-runs
 	python3 scripts/memory_timing.py --dir $(MEMORY_TIMING_DIR) --runs $(MEMORY_TIMING_RUNS) \
 	  --commit "$$(git describe --always --dirty)" > $(MEMORY_TIMING_FILE).tmp
@@ -876,3 +896,117 @@ signoff-1.3: words-eco-layout
 signoff-1.3.1: corners-layout
 	$(MAKE) corners-checks
 	signoff run signoff/fde_corners.toml
+
+# release 1.4: the layer plan, the supply on M8 and M9 alone. Release
+# 1.3's RTL laid out afresh in its floorplan on the grid of GRID_PDN, with
+# the memories timed by corner at every stage (MEMORY_CORNERS=1), then the
+# leakage recovery on it. The trial runs of the grid build in folders of
+# their own:
+#   make grid-layout GRID_BUILD=build/grid_run0 GRID_PDN=flow/pdn_stacks.tcl
+#   make grid-drop GRID_BUILD=build/grid_run0 GRID_RUN=run0
+GRID_BUILD ?= build/fde_grid
+GRID_ECO = $(GRID_BUILD)_eco
+GRID_PDN ?= flow/pdn_grid.tcl
+GRID_RUN ?= fde_grid
+GRID_MAKE = $(MAKE) BUILD_DIR=$(GRID_BUILD) RTL_FILES="$$(cat $(WORDS_RTL_DIR)/files.txt)" \
+  CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(GRID_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292 GRID_M5_PATCH=1 \
+  PDN_SCRIPT=$(GRID_PDN) MEMORY_CORNERS=1
+GRID_VIEWS_BUILD = build/fde_grid_views
+GRID_VIEWS = CORNERS_BUILD=$(GRID_VIEWS_BUILD) CORNERS_HANDOFF=$(GRID_VIEWS_BUILD)/handoff CORNERS_LEF=$(GRID_ECO)/handoff/fde.lef
+GRID_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: grid-layout grid-eco-layout grid-bumps grid-bumps-check grid-drop grid-checks grid-reset-sim grid-handoff \
+  grid-handoff-check grid-timing grid-drc-draws layer-plan layer-plan-1.3 signoff-1.4
+grid-layout: words-rtl
+	$(GRID_MAKE) layout handoff
+
+grid-eco-layout: grid-layout
+	$(GRID_MAKE) eco-layout eco-handoff
+
+# feed points: each bump of the array on the nearest point of its net's
+# M9 in the final DEF, and the sign-off's power and ir checks on them
+grid-bumps: $(GRID_BUILD)/final/bumps.toml
+$(GRID_BUILD)/final/bumps.toml: $(GRID_BUILD)/final/fde.def scripts/bump_points.py
+	python3 scripts/bump_points.py $< --toml $@ --table $(GRID_BUILD)/final/bumps.txt
+	@cat $(GRID_BUILD)/final/bumps.txt
+
+grid-drop: grid-bumps
+	signoff run signoff/grid_trial.toml --only power,ir -j $(THREADS) -D run=$(GRID_RUN) \
+	  -D layout=$(GRID_BUILD)/final -D bumps=$(GRID_BUILD)/final/bumps.toml --out build/signoff/drop_$(GRID_RUN)
+
+# release 1.4's feed points, committed in its configuration, are those of
+# its final layout
+grid-bumps-check: grid-eco-layout
+	python3 scripts/bump_points.py $(GRID_ECO)/final/fde.def --toml $(GRID_ECO)/bumps.toml --table $(GRID_ECO)/bumps.txt
+	grep -v '^#' signoff/fde_grid_bumps.toml > $(GRID_ECO)/bumps_committed.toml
+	grep -v '^#' $(GRID_ECO)/bumps.toml > $(GRID_ECO)/bumps_built.toml
+	diff $(GRID_ECO)/bumps_committed.toml $(GRID_ECO)/bumps_built.toml \
+	  && echo "bumps: the committed feed points are the final layout's"
+
+# no supply shape on M3 to M7 beyond the landing pads of via stacks
+layer-plan: grid-eco-layout
+	python3 scripts/layer_plan_check.py $(GRID_ECO)/final/fde.def $(foreach lef,$(GRID_LEFS),--lef $(lef)) \
+	  --report $(GRID_ECO)/reports/layer_plan.txt
+
+# release 1.3's grid, with its M7 risers, must fail it (exit 1)
+layer-plan-1.3: words-eco-layout
+	python3 scripts/layer_plan_check.py $(WORDS_ECO)/final/fde.def $(foreach lef,$(GRID_LEFS),--lef $(lef)) \
+	  --report $(WORDS_ECO)/reports/layer_plan.txt; test $$? -eq 1
+	grep -q "^layer plan: FAIL" $(WORDS_ECO)/reports/layer_plan.txt && echo "layer plan: release 1.3 fails, as it must"
+
+grid-reset-sim: words-rtl
+	$(GRID_MAKE) reset-sim
+
+# views by mode and corner, one session each, written in a folder of
+# their own on a copy of the final layout, and the memory groups by
+# corner (runs/memory_timing_1.4.txt)
+grid-handoff: grid-eco-layout
+	@mkdir -p $(GRID_VIEWS_BUILD)/final
+	@for file in $(CORNERS_LAYOUT); do \
+	  cmp -s $(GRID_ECO)/final/$$file $(GRID_VIEWS_BUILD)/final/$$file || cp $(GRID_ECO)/final/$$file $(GRID_VIEWS_BUILD)/final/$$file; \
+	done
+	$(MAKE) corner-views $(GRID_VIEWS)
+
+grid-handoff-check: grid-handoff
+	$(MAKE) handoff-check HANDOFF_DIR=$(GRID_VIEWS_BUILD)/handoff HANDOFF_CHECK_WORK=$(GRID_VIEWS_BUILD)/handoff_check \
+	  HANDOFF_CHECK_FLAGS=--sdc-by-corner
+
+grid-timing: grid-handoff
+	$(MAKE) memory-timing $(GRID_VIEWS) MEMORY_TIMING_FILE=runs/memory_timing_1.4.txt
+
+# release 1.4's own checks, as release 1.3's, with the layer plan, the
+# feed points and the memory groups by corner; the RTL is release 1.3's,
+# so its lockstep comparison and power window stand
+grid-checks: grid-eco-layout
+	$(GRID_MAKE) eco-checks reset-sim equivalence eco-equivalence eco-equivalence-fault EQUIV_FAULT_FLAVOUR=R
+	$(MAKE) grid-handoff-check grid-timing layer-plan grid-bumps-check
+	python3 scripts/m5_patch_check.py $(GRID_ECO)/final/fde.def
+
+# release 1.4's final GDS through the DRC deck on the draws of release 1.3
+grid-drc-draws:
+	$(MAKE) words-drc-draws DRC_CONFIG=signoff/fde_grid.toml DRC_GDS=$(GRID_ECO)/final/fde.gds \
+	  DRC_DRAW_DIR=build/signoff/drc_grid
+
+# release 1.4 alone, with its own checks, its sign-off and its DRC draws
+signoff-1.4: grid-eco-layout
+	$(MAKE) grid-checks
+	signoff run signoff/fde_grid.toml
+	$(MAKE) grid-drc-draws
+
+# the sign-off's drop of a run as pictures (runs/drop_RUN_NET.png), on a
+# scale of 0 to 25 mV with the net's bumps marked
+DROP_DIR = build/signoff/drop_$(GRID_RUN)/ir
+VDD_BUMPS = 9.16 10 9.16 50 49.16 10 49.16 50 89.16 10 89.16 50 \
+  129.16 10 129.16 50 169.16 10 169.16 50 209.16 10 209.16 50 \
+  249.16 10 249.16 50 289.16 10 289.16 50
+VSS_BUMPS = 34.16 30 34.16 70 74.16 30 74.16 70 114.16 30 114.16 70 \
+  154.16 30 154.16 70 194.16 30 194.16 70 234.16 30 234.16 70 \
+  274.16 30 274.16 70 314.16 30 314.16 70
+
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py $(DROP_DIR)/VDD.voltage.csv --supply 0.7 --die 319.68 79.92 --scale-mv 25 \
+	  --bumps $(VDD_BUMPS) --out runs/drop_$(GRID_RUN)_VDD.png
+	python3 scripts/drop_map.py $(DROP_DIR)/VSS.voltage.csv --supply 0 --die 319.68 79.92 --scale-mv 25 \
+	  --bumps $(VSS_BUMPS) --out runs/drop_$(GRID_RUN)_VSS.png

@@ -113,7 +113,10 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set synchronizer_first_stage stage1_q
 
 # database
+set memory_sdc_file constraints/memory_corners.sdc
+set session_corners {slow}
 proc load_design {db} {
+  set ::session_corners {slow}
   foreach lib $::slow_libs {
     read_liberty $lib
   }
@@ -139,7 +142,20 @@ proc read_constraints {{mode ""}} {
     }]
   }
   set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
-  set failed [catch {read_sdc {*}$options $::sdc_file} message]
+  set failed [catch {
+    read_sdc {*}$options $::sdc_file
+    # from release 1.4 on (MEMORY_CORNERS=1), the memories timed by
+    # corner: constraints/memory_corners.sdc for the corners that the
+    # session loads, the more pessimistic of them in each direction
+    if {[info exists ::env(MEMORY_CORNERS)] && $::env(MEMORY_CORNERS) && ![info exists ::env(SDC_CORNER)]} {
+      set ::env(SDC_CORNER) $::session_corners
+      set memory_failed [catch {read_sdc {*}$options $::memory_sdc_file} memory_message]
+      unset ::env(SDC_CORNER)
+      if {$memory_failed} {
+        error $memory_message
+      }
+    }
+  } message]
   foreach query $queries {
     rename ::$query {}
     rename ::loose_$query ::$query
@@ -174,6 +190,7 @@ proc load_scenes {db {modes {func shift}} {corners {slow fast}}} {
   }
   read_db $db
   set_dont_use $::dont_use
+  set ::session_corners $corners
   set ::scenes {}
   foreach mode $modes {
     add_mode $mode $corners
@@ -182,6 +199,7 @@ proc load_scenes {db {modes {func shift}} {corners {slow fast}}} {
 }
 
 proc add_mode {mode {corners {slow fast}}} {
+  set ::session_corners [lsort -unique [concat $::session_corners $corners]]
   read_constraints $mode
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Feed points of the chip's power bumps on a layout's M9.
+
+Each bump of the array (VDD at x = 9.16 + 40k um, y = 10 and 50 um; VSS
+at x = 34.16 + 40k um, y = 30 and 70 um, in the die's coordinates) feeds
+the point of its net's M9 nearest to it in the DEF's special wiring.
+Writes the sign-off's [power] table (--toml) and a table of how far each
+point lies from its bump (--table). Fails on a DEF without M9 of a net,
+on a special wire it can't read, and on a point more than --max-move um
+from its bump.
+"""
+import argparse
+import math
+import re
+import sys
+
+BUMPS = {
+    "VDD": [(9.16 + 40 * k, y) for k in range(8) for y in (10.0, 50.0)],
+    "VSS": [(34.16 + 40 * k, y) for k in range(8) for y in (30.0, 70.0)],
+}
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def special_shapes(path, layer):
+    """Rectangles (x0, y0, x1, y1) in um of each supply net on a layer."""
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"bump_points: {path}: no UNITS DISTANCE")
+    dbu = float(units.group(1))
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"bump_points: {path}: no SPECIALNETS section")
+    shapes = {}
+    for net_text in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", net_text)
+        if not head:
+            if net_text.strip():
+                sys.exit(f"bump_points: unread special net text: {net_text.strip()[:80]}")
+            continue
+        net = head.group(1)
+        # each ROUTED / NEW segment: LAYER WIDTH [+ SHAPE X] [+ MASK N] points [VIA]
+        for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", net_text)[1:]:
+            words = segment.split()
+            if not words or words[0] != layer:
+                continue
+            if words[0] == "RECT" or len(words) < 2:
+                sys.exit(f"bump_points: unread segment: {segment.strip()[:80]}")
+            width = float(words[1]) / dbu
+            points = []
+            for match in POINT.finditer(segment):
+                x, y = match.group(1), match.group(2)
+                last = points[-1] if points else None
+                px = last[0] if x == "*" else float(x) / dbu
+                py = last[1] if y == "*" else float(y) / dbu
+                points.append((px, py))
+            if len(points) < 2:
+                continue  # a via alone on this layer name
+            for (ax, ay), (bx, by) in zip(points, points[1:]):
+                half = width / 2
+                if ay == by:
+                    box = (min(ax, bx) - (0 if "STRIPE" in segment else half), ay - half,
+                           max(ax, bx) + (0 if "STRIPE" in segment else half), ay + half)
+                elif ax == bx:
+                    box = (ax - half, min(ay, by), ax + half, max(ay, by))
+                else:
+                    sys.exit(f"bump_points: diagonal segment: {segment.strip()[:80]}")
+                shapes.setdefault(net, []).append(box)
+        for rect in re.finditer(r"\+\s*RECT\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", net_text):
+            if rect.group(1) == layer:
+                x0, y0, x1, y1 = (float(v) / dbu for v in rect.group(2, 3, 4, 5))
+                shapes.setdefault(net, []).append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return shapes
+
+
+def nearest(box_list, x, y):
+    best = None
+    for x0, y0, x1, y1 in box_list:
+        # a point a hair inside the shape, so that it lies on the wire
+        px = min(max(x, x0 + 0.001), x1 - 0.001)
+        py = min(max(y, y0 + 0.001), y1 - 0.001)
+        distance = math.hypot(px - x, py - y)
+        if best is None or distance < best[0]:
+            best = (distance, px, py)
+    return best
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--toml", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--max-move", type=float, default=5.0)
+    args = parser.parse_args()
+
+    shapes = special_shapes(args.def_file, args.layer)
+    rows = []
+    sources = {}
+    failed = False
+    for net, bumps in BUMPS.items():
+        if not shapes.get(net):
+            sys.exit(f"bump_points: {args.def_file}: no {args.layer} of {net}")
+        for x, y in bumps:
+            distance, px, py = nearest(shapes[net], x, y)
+            sources.setdefault(net, []).append((round(px, 3), round(py, 3)))
+            rows.append(f"{net}  bump ({x:7.2f}, {y:5.1f})  point ({px:8.3f}, {py:7.3f})  moved {distance:6.3f} um")
+            if distance > args.max_move:
+                rows[-1] += f"  FAIL: over {args.max_move} um"
+                failed = True
+    with open(args.toml, "w") as out:
+        out.write(f"# generated by scripts/bump_points.py from {args.def_file}; do not edit\n")
+        out.write("# each bump of the array on the nearest point of its net's " + args.layer + "\n")
+        out.write("[power]\nmode = \"func\"\n")
+        for net, points in sources.items():
+            listed = ", ".join(f"[\"{args.layer}\", {px}, {py}]" for px, py in points)
+            out.write(f"sources.{net} = [{listed}]\n")
+    with open(args.table, "w") as out:
+        out.write(f"# generated by scripts/bump_points.py from {args.def_file}\n")
+        out.write("\n".join(rows) + "\n")
+        moves = [float(row.split("moved")[1].split()[0]) for row in rows]
+        out.write(f"largest move {max(moves):.3f} um, mean {sum(moves) / len(moves):.3f} um\n")
+    if failed:
+        sys.exit("bump_points: FAIL: a feed point lies far from its bump")
+
+
+if __name__ == "__main__":
+    main()
