@@ -837,6 +837,8 @@ memory-ratios:
 # with the flat memory derate (before) and by corner (after), one mode
 # and corner a session: figures and worst paths in runs/memory_timing_1.3.1.txt
 MEMORY_TIMING_FILE ?= runs/memory_timing_1.3.1.txt
+MEMORY_TIMING_RELEASE ?= 1.3
+MEMORY_TIMING_TARGET ?= corners-timing
 MEMORY_TIMING_DIR = $(CORNERS_BUILD)/memory_timing
 MEMORY_TIMING_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
@@ -847,6 +849,7 @@ corners-timing: corners-handoff
 memory-timing:
 	$(MAKE) corners-timing-runs
 	python3 scripts/memory_timing.py --dir $(MEMORY_TIMING_DIR) --runs $(MEMORY_TIMING_RUNS) \
+	  --release $(MEMORY_TIMING_RELEASE) --target $(MEMORY_TIMING_TARGET) \
 	  --commit "$$(git describe --always --dirty)" > $(MEMORY_TIMING_FILE).tmp
 	mv $(MEMORY_TIMING_FILE).tmp $(MEMORY_TIMING_FILE)
 	@cat $(MEMORY_TIMING_FILE)
@@ -973,7 +976,8 @@ grid-handoff-check: grid-handoff
 	  HANDOFF_CHECK_FLAGS=--sdc-by-corner
 
 grid-timing: grid-handoff
-	$(MAKE) memory-timing $(GRID_VIEWS) MEMORY_TIMING_FILE=runs/memory_timing_1.4.txt
+	$(MAKE) memory-timing $(GRID_VIEWS) MEMORY_TIMING_FILE=runs/memory_timing_1.4.txt MEMORY_TIMING_RELEASE=1.4 \
+	  MEMORY_TIMING_TARGET=grid-timing
 
 # release 1.4's own checks, as release 1.3's, with the layer plan, the
 # feed points and the memory groups by corner; the RTL is release 1.3's,
