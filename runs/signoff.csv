@@ -59,6 +59,21 @@ fde_gated,setup_slack_ns,0.015104
 fde_gated,synth_cells,60353
 fde_gated,timed_endpoints,89088
 fde_gated,wire_length_um,332727
+fde_grid,bench_block_cycles,256
+fde_grid,bench_track_latency_cycles,1142
+fde_grid,cell_area_um2,11947.4
+fde_grid,core_area_um2,24863
+fde_grid,die_area_um2,25548.8
+fde_grid,excepted_endpoints,346
+fde_grid,exceptions,8
+fde_grid,hold_slack_ns,0.009452
+fde_grid,max_delays_ns,0.888
+fde_grid,period_ns,0.888
+fde_grid,power_mw,56.0487
+fde_grid,setup_slack_ns,0.010596
+fde_grid,synth_cells,60575
+fde_grid,timed_endpoints,89106
+fde_grid,wire_length_um,335518
 fde_words,bench_block_cycles,256
 fde_words,bench_track_latency_cycles,1142
 fde_words,cell_area_um2,11771.9
