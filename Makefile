@@ -905,8 +905,8 @@ signoff-1.3.1: corners-layout
 # the memories timed by corner at every stage (MEMORY_CORNERS=1), then the
 # leakage recovery on it. The trial runs of the grid build in folders of
 # their own:
-#   make grid-layout GRID_BUILD=build/grid_run0 GRID_PDN=flow/pdn_stacks.tcl
-#   make grid-drop GRID_BUILD=build/grid_run0 GRID_RUN=run0
+#   make grid-layout GRID_BUILD=build/grid_run10 GRID_PDN=flow/pdn_stacks.tcl
+#   make grid-drop GRID_BUILD=build/grid_run10 GRID_RUN=run10
 GRID_BUILD ?= build/fde_grid
 GRID_ECO = $(GRID_BUILD)_eco
 GRID_PDN ?= flow/pdn_grid.tcl

@@ -65,7 +65,8 @@ def main():
     parser.add_argument("--window", type=float, required=True)
     parser.add_argument("--margin", type=float, default=1.0)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--seeds", nargs=2, type=int, required=True, metavar=("FIRST", "LAST"))
+    parser.add_argument("--seeds", nargs=2, type=int, metavar=("FIRST", "LAST"))
+    parser.add_argument("--seed-list", nargs="+", type=int, help="these seeds in place of a range")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--covered", nargs="*", default=[])
     parser.add_argument("--record", help="a file to which each seed's windows are added, a line each")
@@ -84,7 +85,13 @@ def main():
     print(f"covered by {len(args.covered)} draws: {len(covered)} of {total}", flush=True)
     os.makedirs(args.out, exist_ok=True)
     kept = []
-    for seed in range(args.seeds[0], args.seeds[1] + 1):
+    if args.seed_list:
+        seeds = args.seed_list
+    elif args.seeds:
+        seeds = range(args.seeds[0], args.seeds[1] + 1)
+    else:
+        parser.error("give --seeds FIRST LAST or --seed-list")
+    for seed in seeds:
         if len(covered) == total:
             break
         windows, seconds = screen(args.config, seed, args.out, columns, rows, args.window, args.margin, args.timeout)

@@ -3,17 +3,17 @@
 # the line-rate window of the workload run (specification, Power
 # workload), with each bump fed at the nearest point of its net's M9
 # (scripts/bump_points.py). For --only power,ir runs (make grid-drop):
-#   signoff run signoff/grid_trial.toml --only power,ir -D run=run0 \
-#     -D layout=build/grid_run0/final -D bumps=build/grid_run0/final/bumps.toml \
-#     --out build/signoff/drop_run0
+#   signoff run signoff/grid_trial.toml --only power,ir -D run=run10 \
+#     -D layout=build/grid_run10/final -D bumps=build/grid_run10/final/bumps.toml \
+#     --out build/signoff/drop_run10
 include = ["signoff/fde.limits.toml", "signoff/fde_block.toml", "signoff/fde_modes.toml", "$bumps"]
 name = "grid_$run"
 design = "design_words.json"
 
 [vars]
-run = "run0"
-layout = "build/grid_run0/final"
-bumps = "build/grid_run0/final/bumps.toml"
+run = "run10"
+layout = "build/grid_run10/final"
+bumps = "build/grid_run10/final/bumps.toml"
 
 [files]
 synth = "build/fde_words/synth/fde.v"
