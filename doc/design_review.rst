@@ -8,7 +8,8 @@ case that failed on the plan as first written, the fix that the plan or the
 specification took, and the test or run that covers it. A second reading of
 the plan added R10 to R13, and the review of release 1.2's activity
 gating added A1 to A4. The review of release 1.3's memory access per word
-added W1 to W4. No requirement was eased.
+added W1 to W4, and the review of release 1.4's supply grid on M8 and M9
+(*Supply grid on M8, M9*) added G1 to G4. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,51 @@ added W1 to W4. No requirement was eased.
        estimate.
      - Lockstep bench, scenario ``corereset`` under several seeds, with the
        reset at random cycles in mid-traffic.
+   * - G1
+     - medium
+     - The grid plan gave the bump array as fact and called the two
+       supplies half a pitch apart, with distances to the die's ends that
+       were 2 to 2.5 um short. The 3% also says nothing of the chip's drop
+       above the feed points, of the corner or of the metal above M9.
+     - The plan states the array as an assumption of the block, 25 um
+       apart in x and 20 um in y, with the distances corrected, and that
+       the 3% runs from the feed points at TT (0.7 V), the chip's drop on
+       top and the metal above M9 the chip's. The integration notes say
+       the same.
+     - Feed points from the final DEF against the committed list (``make
+       grid-bumps-check``), and the sign-off's drop check on them.
+   * - G2
+     - medium
+     - About 34,000 stacks from the rails to M9, with pads on M3 to M7,
+       could cut many tracks of M4 and M6 beside the rails. Neither the
+       pads' size nor the blockage was stated.
+     - The plan gives the pads' count, size and area from the layer plan
+       check (at most 0.17 by 0.054 um, 150 to 310 um2 a layer), and
+       global routing as the check on blockage. Stacking at every second
+       strap was not tried.
+     - Global routing of runs 0 and 1 (8 edges of overflow, none after
+       detailed routing), the router's check (no marker) and the layer
+       plan check.
+   * - G3
+     - low
+     - A carried M8 strap that ends at a memory's east edge could meet the
+       other net's strap head-on, and rows east of the east-end memory
+       might reach only one net.
+     - A core strap keeps its net along the whole row, so the strap that
+       resumes east of a memory is of the same net, and the grid script
+       joins the carried strap to it. The east-end memory ends at the
+       core's east edge, so no row lies beyond it.
+     - The router's check on run 1: 39 markers on the first build where a
+       strap stopped 29 nm short of the resuming one, none once they were
+       joined.
+   * - G4
+     - low
+     - The plan gave no current figures for the chip team, no dynamic
+       drop or decap, and did not say what is left at the 62 memory pin
+       ends that the grid builder could not stack.
+     - The run record gives the highest current per layer and via level
+       from the sign-off's current files, and says that current density
+       is not judged and that dynamic drop was not analysed. Each pin end
+       without a stack keeps its stacks at the other straps of its net.
+     - Run record *Power grid on M8 and M9, fourth attempt* (Current, Not
+       run).

@@ -72,7 +72,7 @@ about 150 to 310 um2 of each layer (0.6 to 1.2% of the core), against
 10,136 um2 of M7 for the risers of releases 1.0 to 1.3. On M4 and M6,
 which run along the rails, a pad blocks one or two tracks beside the
 rail for its length. Global routing is the check on that blockage: the
-first run of this grid overflowed on 8 edges, against 17 for the risers
+first run of this grid (run 10) overflowed on 8 edges, against 17 for the risers
 of release 1.0's first layout. Stacking at every second strap would halve
 the pads and was not tried.
 
@@ -84,7 +84,7 @@ memories' obstructions cover M1 to M4.
 M8 across the memories
 ----------------------
 
-The first run of this grid on release 1.3's layout read 3.57% (VDD) and
+Run 10, the first run of this grid on release 1.3's layout, read 3.57% (VDD) and
 3.16% (VSS) at sign-off, with the worst points on memories
 (``u_inv_fft/u_delay128/u_ram/u_macro`` for VDD and
 ``u_estimator/u_est_ram/u_macro`` for VSS). The grid builder stops the
@@ -124,7 +124,10 @@ Estimates
 The flow's own analysis (platform resistances, the workload's power for
 each instance, a 0.75 um source at each bump) ranks candidates. On the
 first run's layout it read 4.01% and 4.09%, against 3.57% and 3.16% at
-sign-off. With the M8 straps carried across the memories it read 1.97%
-(VDD, at ``u_spec_store/u_ram0``) and 1.98% (VSS, at
-``u_weight_banks/u_bank1``). With M9 at a tenth of its resistance it
-read 1.38% and 1.04% before the change, so M9 held most of the drop.
+sign-off. A first trial that carried 724 straps across the memories,
+without the clearance to the fill that the memories' stacks leave on M8,
+read 1.97% (VDD, at ``u_spec_store/u_ram0``) and 1.98% (VSS, at
+``u_weight_banks/u_bank1``). The grid script as built carries 250 straps
+and read 2.53% (VDD, at ``u_estimator/u_ref_ram``) and 2.25% (VSS, at
+``u_fwd_fft/u_delay128``). With M9 at a tenth of its resistance the first
+run read 1.38% and 1.04%, so M9 held most of its drop.

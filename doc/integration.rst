@@ -119,12 +119,34 @@ drives every output from a register.
 Power
 =====
 
-The block's supply pins are its M9 straps (VDD and VSS, 3.2 um wide at a
-10 um pitch). The chip must feed them from power bumps at a pitch of 40 um
-or less for each supply, the two arrays half a pitch apart, as the
-sign-off's drop analysis assumes with one feed point for each bump on the
-nearest M9 strap of its net. The pitch is an assumption of this block
-until the chip's bump plan confirms it.
+From release 1.4 the block's supply pins are its M9 straps, VDD and VSS
+in turn, 0.75 um wide and 2.5 um apart for each net, running the height of
+the block, and its supply uses M8 and M9 alone below the chip's metal
+(releases 1.0 to 1.3.1 have 3.2 um straps at a 10 um pitch and supply
+risers on M7). The chip must feed them from power bumps at a pitch of
+40 um or less for each supply, as the sign-off's drop analysis assumes:
+
+.. list-table:: Bumps that the drop assumes (block coordinates)
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Feed point
+   * - VDD
+     - 9.16 + 40k, k = 0 to 7
+     - 10, 50
+     - on the bump, on a VDD strap
+   * - VSS
+     - 34.16 + 40k, k = 0 to 7
+     - 30, 70
+     - on the VSS strap 0.626 um east of the bump
+
+Each bump feeds one point of its net's M9, the one nearest to it
+(``signoff/fde_grid_bumps.toml``). The array is an assumption of this
+block until the chip's bump plan confirms it. Denser bumps, or a bump
+column nearer the east end (the last VDD column lies 30.5 um from it),
+lower the drop.
 
 For the chip's power budget, release 1.3 draws 56.19 mW at TT at line
 rate, measured on the workload run from 47,640 to 67,390 ns (every block
@@ -166,7 +188,12 @@ for each macro. The chip's drop from its supply to the bumps (package,
 bumps and any redistribution) comes on top, so a chip budget of, for
 example, 5% leaves 2% for the levels above the block. The block's measured
 drop is in the sign-off record (run 4; release 1.2: run 7; release 1.3 at
-line rate: run 9, 1.23% VDD and 0.76% VSS).
+line rate: run 9, 1.23% VDD and 0.76% VSS; release 1.4 at line rate, on
+the grid of M8 and M9: run 11, 2.04% VDD and 2.29% VSS, worst at the
+memories ``u_inv_fft/u_delay128/u_ram/u_macro`` and
+``u_fwd_fft/u_delay128/u_ram/u_macro``). The block does not judge current
+density and the kit gives no limit for it; the highest currents at line
+rate are in the run record *Power grid on M8 and M9, fourth attempt*.
 
 Spare cells
 ===========

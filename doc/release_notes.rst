@@ -20,6 +20,13 @@ gives its ports and registers.
      - Sign-off configuration
      - Sign-off command
      - Specification
+   * - 1.4
+     - ``4d08274``
+     - run 11, release 1.3's RTL laid out afresh on a supply grid of M8
+       and M9 alone, with the leakage recovery
+     - ``signoff/fde_grid.toml``
+     - SIGNOFF PASS, 31 passed
+     - layer plan met (own check)
    * - 1.3.1
      - ``58cb2e3``
      - run 9, release 1.3's layout unchanged, with the memories timed by
@@ -60,13 +67,141 @@ release 1.2's verdict is below. After release 1.2 moved the design file
 into each configuration and named the files of the planted faults, both
 earlier configurations were run whole again on their own layouts at commit
 ``a254efb`` and gave ``SIGNOFF PASS fde_eco: 31 passed`` and ``SIGNOFF
-PASS fde: 30 passed``. No release is signed off against the
-specification's layer plan, which keeps M1 to M7 for signals. The grid
-reaches the rails through M7 risers that take 10,136 um2 of M7 (40.8% of
-the core), because the best grid on M8 and M9 alone dropped 7.07% (VDD)
-and 5.80% (VSS) at sign-off against the 3% limit (run record *Power grid
-on M8 and M9*). The sign-off command does not judge the layer plan, and
-the item stays open in its pending list under ``layer_plan``.
+PASS fde: 30 passed``. Releases 1.0 to 1.3.1 are not signed off against
+the specification's layer plan, which keeps M1 to M7 for signals: their
+grid reaches the rails through M7 risers that take 10,136 um2 of M7
+(40.8% of the core), because the best grid on M8 and M9 alone then
+dropped 7.07% (VDD) and 5.80% (VSS) at sign-off against the 3% limit (run
+record *Power grid on M8 and M9*). Release 1.4 meets the layer plan. The
+sign-off command does not judge it, so the project's own check stands in.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's RTL, with its patches unchanged, laid out
+afresh in release 1.3's floorplan, with its macros, pins and clock
+structure, on a supply grid of M8 and M9 alone. Below M8 the supply has
+only the cell rails (M1 and M2) and the landing pads of the via stacks
+that join them, and the memories' M4 supply pins, to the M9 straps. The
+plan of the grid is *Supply grid on M8, M9* and the runs that led to it
+are in the run record *Power grid on M8 and M9, fourth attempt*.
+
+The grid
+--------
+
+M9 straps 0.75 um wide run the height of the block, VDD and VSS in turn,
+2.5 um apart for each net. M8 straps 0.13 um wide lie in the gaps between
+the rails, the supplies in turn, and continue across each memory wherever
+its stacks leave room (``flow/pdn_grid.tcl``). The last change took the
+drop from 3.57% (VDD) and 3.16% (VSS) to 2.04% and 2.29%, because a
+memory's current had reached it only down the three or four M9 straps
+above it. The supply pins of the LEF are the M9 straps. The bump array is
+release 1.3's (integration notes, Power).
+
+The memories are timed by corner at every stage of the flow
+(``MEMORY_CORNERS=1`` reads ``constraints/memory_corners.sdc`` for the
+corners of each session), so repair saw their corner checks: their input
+setup at SS rose from +1.3 ps (release 1.3.1) to +10.2 ps and their hold
+at FF from +12.5 to +62.9 ps. The scan chains, spares, the flow's ECO
+round and the leakage recovery are as in release 1.3. No macro moved.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.3.1
+     - Release 1.4
+     - Run
+   * - supply on M3 to M7 beyond landing pads
+     - none
+     - 10,136 um2 on M7 (303 shapes)
+     - none
+     - ``make layer-plan``, ``make layer-plan-1.3``
+   * - static drop VDD / VSS, line rate
+     - at most 3%
+     - 1.23% / 0.76%
+     - 2.03% / 2.28%
+     - sign-off
+   * - setup, ``func``, SS / TT / FF
+     - no violation
+     - +7.7 / +257.3 / +353.8 ps
+     - +10.6 / +254.1 / +350.3 ps
+     - sign-off
+   * - setup, ``shift``, SS / TT / FF
+     - no violation
+     - +5,092.7 / +5,389.9 / +5,527.8 ps
+     - +5,015.0 / +5,333.5 / +5,485.0 ps
+     - sign-off
+   * - hold, both modes, SS / TT / FF
+     - no violation
+     - +29.1 / +17.1 / +8.5 ps
+     - +29.4 / +17.8 / +9.5 ps
+     - sign-off
+   * - memory inputs, setup SS / hold FF
+     - no violation
+     - +1.3 / +12.5 ps
+     - +10.2 / +62.9 ps
+     - ``make grid-timing``
+   * - power at TT, line rate
+     - at most 62 mW
+     - 56.19 mW
+     - 56.05 mW
+     - sign-off goal
+   * - leakage (``leakage_power_mw``)
+     - at most 1.2315 mW
+     - 1.2175 mW
+     - 1.2169 mW
+     - sign-off goal
+   * - placed cells
+     - about 52,000
+     - 67,974
+     - 69,942
+     - flow
+
+Hand-off checks
+---------------
+
+- The DRC deck on the new GDS: the whole sign-off's draw of 52 windows
+  passed with no marker.
+- The proof of the final netlist with the libraries of all three
+  flavours: equivalent; a copy with the inverter ahead of
+  ``u_hold.soft_data[0]`` made a buffer fails it (the recovery had swapped
+  that inverter to RVT, so the planted fault names the RVT cells).
+- Hand-off views for each mode and corner, written afresh one session
+  each (``make grid-handoff``) and read back with no findings (``make
+  grid-handoff-check``). The LEF has the new supply pins: ``VDD`` on 127
+  and ``VSS`` on 127 M9 straps of 0.75 um, with no M8 shapes.
+- The feed points of the sign-off's drop check
+  (``signoff/fde_grid_bumps.toml``, generated by ``scripts/bump_points.py``)
+  equal those of the final DEF (``make grid-bumps-check``).
+
+Release sign-off
+----------------
+
+Release 1.4's first whole sign-off in the project's folder (``signoff run
+signoff/fde_grid.toml --record -j 8``) failed only the frozen check's list
+of exceptions, which named the supply pins although the check does not
+compare them; it wrote the record (15 figures). The configuration was
+corrected, and the second whole sign-off (``-j 6``, 20 minutes) gave
+``SIGNOFF PASS fde_grid: 31 passed``, with antenna, rebuilt and levels not
+applicable, the record 17 of 17 and the frozen check's ports, pins, pin
+order and outline unchanged from release 1.3's final DEF.
+
+Open items of release 1.4
+-------------------------
+
+- The drop rests on the assumed bump array, one feed point a bump. The
+  worst points are memories, at 14.2 mV (VDD) and 16.0 mV (VSS).
+- Current density is not judged by the sign-off, and the kit gives no
+  limit for it; the highest currents are in the run record. The dynamic
+  drop was not analysed, and no decap was placed for it.
+- The memories' corners are the kit's flops' ratios, as in release 1.3.1.
+- Size: 69,942 placed cells, 34% over the first estimate.
+- The open items of release 1.3 stand but for the layer plan.
 
 Release 1.3.1
 =============

@@ -147,10 +147,39 @@ something.
        draws covered all 256 windows
      - 11,772 placed
      - *Memory timing by corner*
+   * - 10
+     - ``cbffd9e``
+     - release 1.3's RTL and floorplan on grid attempt 2 (M8 and M9
+       alone), the memories timed by corner in the flow; routed, ECO,
+       GDS, the sign-off's power and drop checks (3.57% and 3.16%, over
+       the limit)
+     - +30.7 (flow)
+     - 0
+     - +8.5 (FF, flow)
+     - 8 edges at global route, none after
+     - 0
+     - not run
+     - 11,947 placed
+     - *Power grid on M8 and M9, fourth attempt*
+   * - 11, release 1.4
+     - ``cbffd9e``
+     - run 10 with the core's M8 straps carried across the memories
+       (2.04% and 2.29%), then the leakage recovery, GDS and whole
+       sign-off passed (31 passed)
+     - +10.6
+     - 0
+     - +9.5 (FF)
+     - 8 edges at global route, none after
+     - 0
+     - default draw passed (52 windows); further draws in the release
+       notes
+     - 11,947 placed
+     - *Power grid on M8 and M9, fourth attempt*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed
 layout* (paths of run 4), *Own checks on planted faults*, *Hand-off
 read-back on a bad input*, *Hand-off checks of release 1.3* (the DRC
 deck on further draws of run 9's windows, and the proof of its final
-netlist) and *Memory timing by corner* (release 1.3.1).
+netlist), *Memory timing by corner* (release 1.3.1) and *Power grid on
+M8 and M9, fourth attempt* (release 1.4).
