@@ -27,10 +27,16 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 # The earlier releases' checks and sign-offs run by their own targets
 # (signoff-1.0 to signoff-1.3.1)
 signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout corners-layout grid-eco-layout
-	$(MAKE) corners-layout-check layer-plan-1.3
+	$(MAKE) released-defs corners-layout-check layer-plan-1.3
 	$(MAKE) grid-checks
 	signoff run signoff/fde_grid.toml
 	$(MAKE) grid-drc-draws
+
+# every release's final DEFs, before and after its leakage recovery,
+# against the released ones (runs/released_defs.sha256)
+.PHONY: released-defs
+released-defs:
+	sha256sum --check --strict runs/released_defs.sha256
 
 # release 1.2 alone, with its own checks and sign-off
 signoff-1.2: gated-eco-layout
