@@ -993,10 +993,15 @@ grid-checks: grid-eco-layout
 	$(MAKE) grid-handoff-check grid-timing layer-plan grid-bumps-check
 	python3 scripts/m5_patch_check.py $(GRID_ECO)/final/fde.def
 
-# release 1.4's final GDS through the DRC deck on the draws of release 1.3
+# release 1.4's final GDS through the DRC deck on further draws. Its
+# windows inside memories hold less signal wire than release 1.3's, so
+# the seeds were screened again on it (scripts/drc_seed_screen.py): these
+# are the fewest of 396 screened seeds that together draw every window
+GRID_DRC_DRAW_SEEDS = 1135 3024 1009 29 3826 3512 5 27 3707 3916 3520 3025 3022 3200 24 28 152 3311 3102 3702 4
+
 grid-drc-draws:
 	$(MAKE) words-drc-draws DRC_CONFIG=signoff/fde_grid.toml DRC_GDS=$(GRID_ECO)/final/fde.gds \
-	  DRC_DRAW_DIR=build/signoff/drc_grid
+	  DRC_DRAW_DIR=build/signoff/drc_grid DRC_DRAW_SEEDS="$(GRID_DRC_DRAW_SEEDS)"
 
 # release 1.4 alone, with its own checks, its sign-off and its DRC draws
 signoff-1.4: grid-eco-layout

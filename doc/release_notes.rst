@@ -191,6 +191,12 @@ corrected, and the second whole sign-off (``-j 6``, 20 minutes) gave
 applicable, the record 17 of 17 and the frozen check's ports, pins, pin
 order and outline unchanged from release 1.3's final DEF.
 
+``signoff run signoff/fde_grid.toml --release -j 6`` in the project's
+folder at commit ``3f0d5f6``, with its own ``--out``, gave ``SIGNOFF PASS
+fde_grid: 31 passed`` (antenna, rebuilt and levels not applicable), the
+record 17 of 17, in 26 minutes 55 seconds beside the DRC seed screens
+(excerpt ``runs/release_run_1.4.txt``).
+
 Open items of release 1.4
 -------------------------
 
