@@ -179,3 +179,7 @@ with no overflow and left more room on M7, so it is the starting point once
 the chip's bump plan is known: with bumps denser than 40 um, or a bump
 column near each end of the strip, its drop would have to be measured
 again.
+
+A fourth attempt, on release 1.3's RTL at about 57 mW, carried the core's
+M8 straps across the memories and met the limit (run record *Power grid
+on M8 and M9, fourth attempt*); release 1.4 is laid out on that grid.
