@@ -165,8 +165,15 @@ Targets and results
 Hand-off checks
 ---------------
 
-- The DRC deck on the new GDS: the whole sign-off's draw of 52 windows
-  passed with no marker.
+- The DRC deck on every window of the new GDS. Release 1.3's 32 seeds
+  drew only 251 of its 256 windows, since its windows inside memories hold
+  less signal wire, which the draw is weighted toward. 396 seeds were
+  screened on release 1.4's GDS (``scripts/drc_seed_screen.py
+  --seed-list``, and ranges 2000-2035, 3000-3999 and 4000-4399 in part);
+  window (31,5), inside the east-end memory, was drawn by one of them
+  (seed 3024). The fewest seeds that draw every window, 21, are
+  ``GRID_DRC_DRAW_SEEDS``; with the default draw, the 22 draws each passed
+  with no marker, together over all 256 windows (clean clone below).
 - The proof of the final netlist with the libraries of all three
   flavours: equivalent; a copy with the inverter ahead of
   ``u_hold.soft_data[0]`` made a buffer fails it (the recovery had swapped
@@ -196,6 +203,19 @@ folder at commit ``3f0d5f6``, with its own ``--out``, gave ``SIGNOFF PASS
 fde_grid: 31 passed`` (antenna, rebuilt and levels not applicable), the
 record 17 of 17, in 26 minutes 55 seconds beside the DRC seed screens
 (excerpt ``runs/release_run_1.4.txt``).
+
+A clean clone of commit ``8240a04`` with an empty build folder ran ``make
+signoff`` at 8 threads in 1 hour 33 minutes 15 seconds and passed: every
+release's final DEF equal to its released hash (``make released-defs``),
+release 1.3.1's layout equal to release 1.3's, release 1.3 failing the
+layer plan check as it must, release 1.4's own checks, ``SIGNOFF PASS
+fde_grid: 30 passed`` (the lock not applicable in a clone) and release
+1.4's 22 DRC draws, each of which passed (376 to 474 s), together over all
+256 windows of the die. Release 1.4's final DEF was ``4dc07191...`` (before the
+leakage recovery ``238762b0...``), its GDS of that build ``29db8119...``,
+and the timing excerpt equal to the committed one but for its commit
+line. The verdict of release 1.4 is SIGNOFF PASS, with the layer plan
+met by the project's own check.
 
 Open items of release 1.4
 -------------------------

@@ -171,8 +171,8 @@ something.
      - +9.5 (FF)
      - 8 edges at global route, none after
      - 0
-     - default draw passed (52 windows); further draws in the release
-       notes
+     - 22 draws passed, all 256 windows run (seeds screened again on its
+       GDS)
      - 11,947 placed
      - *Power grid on M8 and M9, fourth attempt*
 

@@ -255,6 +255,19 @@ release 1.4 (``scripts/current_figures.py``), for the chip team:
 These are static currents at the line-rate window's average power; peaks
 within a cycle are higher.
 
+Release 1.4
+===========
+
+Release 1.4's whole sign-off gave ``SIGNOFF PASS fde_grid: 31 passed``, as
+did its release run (``runs/release_run_1.4.txt``). A clean clone of commit ``8240a04`` with an empty build folder ran ``make
+signoff`` at 8 threads in 1 hour 33 minutes 15 seconds and passed: every
+release's final DEF equal to its released hash (``make released-defs``),
+release 1.3.1's layout equal to release 1.3's, release 1.3 failing the
+layer plan check as it must, release 1.4's own checks, ``SIGNOFF PASS
+fde_grid: 30 passed`` (the lock not applicable in a clone) and release
+1.4's 22 DRC draws, each of which passed (376 to 474 s), together over all
+256 windows of the die.
+
 Not run
 =======
 
