@@ -365,20 +365,21 @@ bench:
 
 # what continuous integration runs: every step, then the count of those
 # that passed and failed, with each step's time
-CHECK_STEPS = model-test script-test words-reset-sim signoff-function lockstep-words words-ci-flow words-scan-sim words-early
+CHECK_STEPS = model-test script-test mends-reset-sim signoff-function lockstep-mends mends-bench mends-bench-1.4 \
+  mends-ci-flow mends-scan-sim mends-early
 
 # three lanes run side by side, each in the order above: the function
 # sign-off, the steps that share the placed netlist or its simulation
-# cells, and the rest. The RTL copy is built before them, since every
-# lane reads it and its rule empties the folder first.
-CHECK_SHARED = words-rtl
+# cells, and the rest. The RTL copies are built before them, since the
+# lanes read them and their rules empty the folders first.
+CHECK_SHARED = words-rtl mends-rtl
 CHECK_SIGNOFF = $(filter signoff-%,$(CHECK_STEPS))
 CHECK_LAYOUT = $(filter %-reset-sim %-ci-flow %-scan-sim %-early,$(CHECK_STEPS))
 CHECK_OTHERS = $(filter-out $(CHECK_SIGNOFF) $(CHECK_LAYOUT),$(CHECK_STEPS))
 CHECK_LOGS = build/ci
 
 signoff-function:
-	signoff run signoff/fde_words.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/fde_mends.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 check:
 	@MAKE="$(MAKE)" scripts/check_steps.sh $(CHECK_LOGS) "$(CHECK_STEPS)" "$(CHECK_SHARED)" \
@@ -917,10 +918,11 @@ GRID_BUILD ?= build/fde_grid
 GRID_ECO = $(GRID_BUILD)_eco
 GRID_PDN ?= flow/pdn_grid.tcl
 GRID_RUN ?= fde_grid
-GRID_MAKE = $(MAKE) BUILD_DIR=$(GRID_BUILD) RTL_FILES="$$(cat $(WORDS_RTL_DIR)/files.txt)" \
+GRID_RTL_DIR ?= $(WORDS_RTL_DIR)
+GRID_MAKE = $(MAKE) BUILD_DIR=$(GRID_BUILD) RTL_FILES="$$(cat $(GRID_RTL_DIR)/files.txt)" \
   CTS_SCRIPT=flow/cts_gated.tcl SIM_DIR=$(GRID_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292 GRID_M5_PATCH=1 \
   PDN_SCRIPT=$(GRID_PDN) MEMORY_CORNERS=1
-GRID_VIEWS_BUILD = build/fde_grid_views
+GRID_VIEWS_BUILD ?= build/fde_grid_views
 GRID_VIEWS = CORNERS_BUILD=$(GRID_VIEWS_BUILD) CORNERS_HANDOFF=$(GRID_VIEWS_BUILD)/handoff CORNERS_LEF=$(GRID_ECO)/handoff/fde.lef
 GRID_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -946,9 +948,11 @@ grid-drop: grid-bumps
 
 # release 1.4's feed points, committed in its configuration, are those of
 # its final layout
+GRID_BUMPS ?= signoff/fde_grid_bumps.toml
+
 grid-bumps-check: grid-eco-layout
 	python3 scripts/bump_points.py $(GRID_ECO)/final/fde.def --toml $(GRID_ECO)/bumps.toml --table $(GRID_ECO)/bumps.txt
-	grep -v '^#' signoff/fde_grid_bumps.toml > $(GRID_ECO)/bumps_committed.toml
+	grep -v '^#' $(GRID_BUMPS) > $(GRID_ECO)/bumps_committed.toml
 	grep -v '^#' $(GRID_ECO)/bumps.toml > $(GRID_ECO)/bumps_built.toml
 	diff $(GRID_ECO)/bumps_committed.toml $(GRID_ECO)/bumps_built.toml \
 	  && echo "bumps: the committed feed points are the final layout's"
@@ -981,9 +985,12 @@ grid-handoff-check: grid-handoff
 	$(MAKE) handoff-check HANDOFF_DIR=$(GRID_VIEWS_BUILD)/handoff HANDOFF_CHECK_WORK=$(GRID_VIEWS_BUILD)/handoff_check \
 	  HANDOFF_CHECK_FLAGS=--sdc-by-corner
 
+GRID_RELEASE ?= 1.4
+GRID_TIMING_TARGET ?= grid-timing
+
 grid-timing: grid-handoff
-	$(MAKE) memory-timing $(GRID_VIEWS) MEMORY_TIMING_FILE=runs/memory_timing_1.4.txt MEMORY_TIMING_RELEASE=1.4 \
-	  MEMORY_TIMING_TARGET=grid-timing
+	$(MAKE) memory-timing $(GRID_VIEWS) MEMORY_TIMING_FILE=runs/memory_timing_$(GRID_RELEASE).txt \
+	  MEMORY_TIMING_RELEASE=$(GRID_RELEASE) MEMORY_TIMING_TARGET=$(GRID_TIMING_TARGET)
 
 # release 1.4's own checks, as release 1.3's, with the layer plan, the
 # feed points and the memory groups by corner; the RTL is release 1.3's,
@@ -1025,3 +1032,107 @@ drop-map:
 	  --bumps $(VDD_BUMPS) --out runs/drop_$(GRID_RUN)_VDD.png
 	python3 scripts/drop_map.py $(DROP_DIR)/VSS.voltage.csv --supply 0 --die 319.68 79.92 --scale-mv 25 \
 	  --bumps $(VSS_BUMPS) --out runs/drop_$(GRID_RUN)_VSS.png
+
+# release 1.5: release 1.4 with two mends of its RTL, patches applied after
+# release 1.3's to their own copy: a clear for each monitor, and the
+# settings of each block in flight held from its start. It is laid out
+# afresh as release 1.4 was, in release 1.4's floorplan on the same grid,
+# through release 1.4's targets in folders of its own
+MENDS_PATCHES = eco/monitor_clears.patch eco/block_settings.patch
+MENDS_RTL_DIR ?= build/rtl_mends
+MENDS_BUILD = build/fde_mends
+MENDS_ECO = $(MENDS_BUILD)_eco
+MENDS_VARS = GRID_BUILD=$(MENDS_BUILD) GRID_RTL_DIR=$(MENDS_RTL_DIR) GRID_VIEWS_BUILD=build/fde_mends_views \
+  GRID_RELEASE=1.5 GRID_TIMING_TARGET=mends-timing
+
+$(MENDS_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH) $(WORDS_PATCH) $(MENDS_PATCHES)
+	rm -rf $(MENDS_RTL_DIR)
+	mkdir -p $(MENDS_RTL_DIR)
+	cp $(RELEASE_RTL) $(MENDS_RTL_DIR)/
+	for patch in $(GATED_PATCH) $(WORDS_PATCH) $(MENDS_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch --forward -p2 -d $(MENDS_RTL_DIR) < $$patch || exit 1; \
+	done
+	echo $(MENDS_RTL_DIR)/*.sv > $@
+
+.PHONY: mends-rtl mends-layout mends-eco-layout mends-checks mends-timing mends-reset-sim mends-bench lockstep-mends \
+  mends-ci-flow mends-scan-sim mends-early mends-power-window mends-bench-1.4 mends-drc-draws signoff-1.5
+mends-rtl: $(MENDS_RTL_DIR)/files.txt
+
+mends-layout: mends-rtl
+	$(MAKE) grid-layout $(MENDS_VARS)
+
+mends-eco-layout: mends-layout
+	$(MAKE) grid-eco-layout $(MENDS_VARS)
+
+mends-timing: mends-eco-layout
+	$(MAKE) grid-timing $(MENDS_VARS)
+
+mends-reset-sim: mends-rtl
+	$(MAKE) grid-reset-sim $(MENDS_VARS)
+
+# the mends' own bench on a build of its own, each case a run; MENDS_BENCH_RTL
+# names another RTL folder, such as release 1.4's, which must fail it
+MENDS_BENCH_RTL ?= $(MENDS_RTL_DIR)
+MENDS_BENCH_DIR ?= build/mends_bench/$(notdir $(MENDS_BENCH_RTL))
+MENDS_BENCH_CASES = monitor_clear line_rate short_packet
+
+mends-bench: $(KIT_CELLS)
+	@test -f $(MENDS_BENCH_RTL)/files.txt || $(MAKE) mends-rtl
+	@mkdir -p $(MENDS_BENCH_DIR)
+	verilator --binary --timing -j 4 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module fde_mends_tb -Mdir $(MENDS_BENCH_DIR)/obj -o fde_mends_tb $(KIT_CELLS) $(SIM_MODELS) \
+	  $$(cat $(MENDS_BENCH_RTL)/files.txt) tests/mends/fde_mends_tb.sv > $(MENDS_BENCH_DIR)/compile.log 2>&1 \
+	  || { tail -30 $(MENDS_BENCH_DIR)/compile.log; exit 1; }
+	@failed=0; for case in $(MENDS_BENCH_CASES); do \
+	  $(MENDS_BENCH_DIR)/obj/fde_mends_tb +case=$$case +period_ns=0.888 > $(MENDS_BENCH_DIR)/$$case.log 2>&1; \
+	  verdict=$$(grep '^BENCH ' $(MENDS_BENCH_DIR)/$$case.log | tail -1); echo "$$case: $${verdict:-no verdict}"; \
+	  test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; exit $$failed
+
+# release 1.4's RTL must fail every case of the bench
+mends-bench-1.4: words-rtl
+	-$(MAKE) mends-bench MENDS_BENCH_RTL=$(WORDS_RTL_DIR)
+	@for case in $(MENDS_BENCH_CASES); do \
+	  log=build/mends_bench/$(notdir $(WORDS_RTL_DIR))/$$case.log; \
+	  grep -q '^BENCH FAIL' $$log 2>/dev/null && ! grep -q '^BENCH PASS' $$log \
+	    || { echo "FAIL: release 1.4's RTL does not fail the case $$case"; exit 1; }; \
+	done; echo "mends bench: release 1.4's RTL fails every case, as it must"
+
+lockstep-mends: mends-rtl
+	$(MAKE) lockstep GATED_RTL_DIR=$(MENDS_RTL_DIR) LOCKSTEP_DIR=build/lockstep_mends
+
+# what continuous integration runs of release 1.5, as of release 1.3
+MENDS_MAKE = $(MAKE) BUILD_DIR=$(MENDS_BUILD) RTL_FILES="$$(cat $(MENDS_RTL_DIR)/files.txt)" CTS_SCRIPT=flow/cts_gated.tcl \
+  SIM_DIR=$(MENDS_BUILD)/sim ECO_MODES=func FLOORPLAN_ROWS=292 GRID_M5_PATCH=1 PDN_SCRIPT=flow/pdn_grid.tcl MEMORY_CORNERS=1
+
+mends-ci-flow: mends-rtl
+	$(MENDS_MAKE) ci-flow
+
+mends-scan-sim: mends-rtl
+	$(MENDS_MAKE) scan-sim SCAN_DIR=$(MENDS_BUILD)/scan
+
+mends-early: mends-ci-flow
+	signoff run signoff/fde_mends.toml --early $(MENDS_BUILD)/3_2_place.def --out build/signoff/early_mends
+
+mends-power-window: mends-rtl
+	$(MAKE) power-window WINDOW_RTL="$$(cat $(MENDS_RTL_DIR)/files.txt)" WINDOW_DIR=build/power_window_mends \
+	  WINDOW_LINE="signoff/fde_mends.toml signoff/power_line.toml"
+
+# release 1.5's own checks, as release 1.4's, with its bench, the lockstep
+# comparison with release 1.1 and the power window held to its workload run
+mends-checks: mends-eco-layout
+	$(MAKE) grid-checks $(MENDS_VARS)
+	$(MAKE) mends-bench mends-bench-1.4 lockstep-mends mends-power-window
+
+# release 1.5's final GDS through the DRC deck on the draws of release 1.4
+MENDS_DRC_DRAW_SEEDS = $(GRID_DRC_DRAW_SEEDS)
+
+mends-drc-draws:
+	$(MAKE) words-drc-draws DRC_CONFIG=signoff/fde_mends.toml DRC_GDS=$(MENDS_ECO)/final/fde.gds \
+	  DRC_DRAW_DIR=build/signoff/drc_mends DRC_DRAW_SEEDS="$(MENDS_DRC_DRAW_SEEDS)"
+
+# release 1.5 alone, with its own checks, its sign-off and its DRC draws
+signoff-1.5: mends-eco-layout
+	$(MAKE) mends-checks
+	signoff run signoff/fde_mends.toml
+	$(MAKE) mends-drc-draws
