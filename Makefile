@@ -21,16 +21,17 @@ export SYNCHRONIZERS = $(BUILD_DIR)/synth/synchronizers.txt
 # recovery on it (release 1.1), the gated RTL laid out afresh with the
 # recovery on it (release 1.2), the RTL with memory access per word laid
 # out the same way (release 1.3), its copy timed with the memories by
-# corner (release 1.3.1), and release 1.3's RTL laid out afresh on the
-# grid of M8 and M9 (release 1.4); then release 1.4's own checks, its
-# whole sign-off and the sign-off's DRC deck on further draws of windows.
-# The earlier releases' checks and sign-offs run by their own targets
-# (signoff-1.0 to signoff-1.3.1)
-signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout corners-layout grid-eco-layout
+# corner (release 1.3.1), release 1.3's RTL laid out afresh on the grid of
+# M8 and M9 (release 1.4), and the RTL with the two mends laid out the
+# same way (release 1.5); then release 1.5's own checks, its whole
+# sign-off and the sign-off's DRC deck on further draws of windows. The
+# earlier releases' checks and sign-offs run by their own targets
+# (signoff-1.0 to signoff-1.4)
+signoff: eco-layout eco-handoff gated-eco-layout words-eco-layout corners-layout grid-eco-layout mends-eco-layout
 	$(MAKE) released-defs corners-layout-check layer-plan-1.3
-	$(MAKE) grid-checks
-	signoff run signoff/fde_grid.toml
-	$(MAKE) grid-drc-draws
+	$(MAKE) mends-checks
+	signoff run signoff/fde_mends.toml
+	$(MAKE) mends-drc-draws
 
 # every release's final DEFs, before and after its leakage recovery,
 # against the released ones (runs/released_defs.sha256)
@@ -1054,7 +1055,7 @@ $(MENDS_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH) $(WORDS_PATCH) $(MENDS
 	done
 	echo $(MENDS_RTL_DIR)/*.sv > $@
 
-.PHONY: mends-rtl mends-layout mends-eco-layout mends-checks mends-timing mends-reset-sim mends-bench lockstep-mends \
+.PHONY: mends-rtl mends-layout mends-eco-layout mends-checks mends-handoff mends-timing mends-reset-sim mends-bench lockstep-mends \
   mends-ci-flow mends-scan-sim mends-early mends-power-window mends-bench-1.4 mends-drc-draws signoff-1.5
 mends-rtl: $(MENDS_RTL_DIR)/files.txt
 
@@ -1063,6 +1064,10 @@ mends-layout: mends-rtl
 
 mends-eco-layout: mends-layout
 	$(MAKE) grid-eco-layout $(MENDS_VARS)
+
+# release 1.5's views by mode and corner under build/fde_mends_views/handoff
+mends-handoff: mends-eco-layout
+	$(MAKE) grid-handoff $(MENDS_VARS)
 
 mends-timing: mends-eco-layout
 	$(MAKE) grid-timing $(MENDS_VARS)
@@ -1098,8 +1103,24 @@ mends-bench-1.4: words-rtl
 	    || { echo "FAIL: release 1.4's RTL does not fail the case $$case"; exit 1; }; \
 	done; echo "mends bench: release 1.4's RTL fails every case, as it must"
 
-lockstep-mends: mends-rtl
-	$(MAKE) lockstep GATED_RTL_DIR=$(MENDS_RTL_DIR) LOCKSTEP_DIR=build/lockstep_mends
+# the lockstep reference of release 1.5 is release 1.1's RTL with the same
+# two mends, since a clear of one monitor no longer clears the other; the
+# patches go on with whitespace ignored, as release 1.1's port lists are
+# aligned differently
+MENDS_BASE_DIR ?= build/rtl_base_mends
+
+$(MENDS_BASE_DIR)/files.txt: $(RELEASE_RTL) $(MENDS_PATCHES)
+	rm -rf $(MENDS_BASE_DIR)
+	mkdir -p $(MENDS_BASE_DIR)
+	cp $(RELEASE_RTL) $(MENDS_BASE_DIR)/
+	for patch in $(MENDS_PATCHES); do \
+	  patch --quiet --ignore-whitespace --no-backup-if-mismatch --forward -p2 -d $(MENDS_BASE_DIR) < $$patch || exit 1; \
+	done
+	echo $(MENDS_BASE_DIR)/*.sv > $@
+
+lockstep-mends: mends-rtl $(MENDS_BASE_DIR)/files.txt
+	$(MAKE) lockstep GATED_RTL_DIR=$(MENDS_RTL_DIR) LOCKSTEP_DIR=build/lockstep_mends \
+	  RTL_FILES="$$(cat $(MENDS_BASE_DIR)/files.txt)"
 
 # what continuous integration runs of release 1.5, as of release 1.3
 MENDS_MAKE = $(MAKE) BUILD_DIR=$(MENDS_BUILD) RTL_FILES="$$(cat $(MENDS_RTL_DIR)/files.txt)" CTS_SCRIPT=flow/cts_gated.tcl \
