@@ -112,8 +112,8 @@ given per packet, on a preamble sample at least 64 samples after the
 start of the preamble as received. A pulse in every preamble period restarts training each time and
 prevents it. From the sync sample to the first payload sample there must be
 at least ``192 (M + 2) + 64`` samples, where ``M`` is the number of training
-blocks. Within a packet, every 192 consecutive samples must arrive within
-600 cycles; line rate (499.2 MS/s) gives 433.
+blocks. Every sample of a packet must arrive within 600 cycles of the
+sample 192 before it, against 433 cycles at line rate (499.2 MS/s).
 
 Soft values
 ===========
@@ -129,9 +129,9 @@ demodulator accepts every value that ``soft_valid`` marks.
 ``t + 1``, so ``soft_valid`` can be high once more, in cycle ``t + 1``. The
 pipeline runs again two cycles after ``soft_ready`` returns. The demodulator
 must keep ``soft_ready`` high in at least 700 of every 1,000 consecutive
-cycles and low for at most 200 cycles at a time. The input buffer then never
-overflows. A pattern outside this window may overflow it, which sets the
-sticky bit ``STATUS.overflow``.
+cycles and low for at most 200 cycles at a time. With samples at line rate,
+the input buffer then never overflows. A pattern outside this window may
+overflow it, which sets the sticky bit ``STATUS.overflow``.
 
 Register ring
 =============
@@ -139,7 +139,8 @@ Register ring
 The ring runs on ``ring_clk`` and is one byte wide. A packet is six bytes
 in six consecutive cycles with ``ring_in_frame`` high, and at least one
 cycle with the frame low follows it. Each node passes every byte on one
-cycle later, changed as below.
+cycle later, changed as below. ``ring_out`` carries meaning only with
+``ring_out_frame`` high.
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +227,18 @@ Registers
      - 0
      - bits 11 to 0 largest tracking latency
 
-Reads of other addresses return 0, and writes to them are ignored.
-``STATUS.overflow``, ``STATUS.late_block`` and both monitors are kept in the
-core and read through the ring's copy, which is at most a few ring cycles
-old. A write to clear them reaches the core through the request handshake.
+Bits without a field and addresses without a register read 0 and ignore
+writes, and ``REF_CTRL`` bit 0 also reads 0.
 
-Configuration takes effect at the next ``smp_sync``. A packet in progress
+``STATUS.overflow``, ``STATUS.late_block`` and the two monitors are kept in
+the core and read through the ring's copy. The copy follows the core within
+two handshakes (about 12 ring cycles), except while a reference access
+waits, when it is as old as the wait. After a ring reset it reads 0 until
+the first handshake completes. A clear reaches the core through the request
+handshake and clears only the status bits or the monitor written.
+
+Configuration takes effect at the first ``smp_sync`` after the core's copy
+holds it (specification, Ring node and crossings). A packet in progress
 keeps the settings that it started with.
 
 Reference memory
@@ -240,14 +247,16 @@ Reference memory
 A write to ``REF_WDATA`` stores the value at bin ``REF_ADDR``, and
 ``REF_ADDR`` steps by one once the core has made the write. Writing 1 to
 ``REF_CTRL`` bit 0 reads bin ``REF_ADDR`` into ``REF_RDATA``. Both set
-``REF_CTRL.busy`` until the core has made the access, which takes
-about 6 ring cycles when the estimator is idle. During training the
-estimator reads the reference memory in every cycle of a block, so an
-access waits for the gap after the last training block (up to ``256 M``
-core cycles, 4,096 at ``M = 16``, with blocks back to back), and it also
-waits through a stall. The ring master must poll
-``busy`` and start no access while it is set. A write to ``REF_WDATA`` or
-``REF_CTRL`` while ``busy`` is set is ignored and sets
+``REF_CTRL.busy`` until the core has made the access, at most 12 ring
+cycles from the write when the estimator is idle and no clear waits.
+During training the estimator reads the reference memory in every cycle of
+a training block, and the access is made in the next cycle without a read.
+At line rate that cycle falls between two training blocks. Only when
+training blocks follow back to back does the access wait for the end of
+training (up to ``256 M`` core cycles, 4,096 at ``M = 16``). An access also
+waits through a stall. The ring master must poll ``busy``, and start no
+access and write no ``REF_ADDR`` while ``busy`` is set. A write to
+``REF_WDATA`` or ``REF_CTRL`` while ``busy`` is set is ignored and sets
 ``STATUS.ref_overrun``.
 
 Requests that meet
@@ -263,9 +272,14 @@ Requests that meet
    * - reference access and ``soft_ready`` low
      - The access waits for an unfrozen cycle and is acknowledged after it.
    * - ring write of ``CTRL`` or ``N0`` while a packet runs
-     - The packet keeps its settings; the next sync takes the new ones.
+     - The packet keeps its settings; a later sync takes the new ones once
+       the core's copy holds them.
    * - configuration refresh and reference access
      - One handshake at a time, reference access first.
+   * - status or monitor clear and reference access
+     - One handshake at a time. A waiting clear goes ahead of a waiting
+       access. A clear written while an access is in progress waits for
+       it, which during training can take hundreds of ring cycles.
    * - weight write by block ``k`` and weight read by block ``k + 1``
      - Never in one cycle on one word: the block start rule.
    * - estimate write and read

@@ -138,20 +138,25 @@ weights, so it starts the LMS updates. The front end must give at least
 ``192(M + 2) + 64`` preamble samples from the sync sample to the first
 payload sample. The sync sample must also lie at least 64 samples after
 the start of the preamble as received, so that the echoes that block 0
-holds come from preamble chips too. The packet's configuration (``train_log2``, ``mu_shift``,
-``main_delay``, ``n0``) is taken from the core's copy of the ring registers
-when the sync sample is written, and every block carries a packet bit that
-selects the configuration of its own packet. Blocks of an earlier packet
-that are still in the pipeline therefore finish with their own settings,
-provided that no two newer syncs have arrived by the time they write their
-last weight. A block writes its last weight 1,148 cycles after it starts,
-and at line rate a packet of the least length (640 samples) lasts 1,444
-cycles, so this holds whenever packets arrive at line rate.
+holds come from preamble chips too.
 
 Every block that starts also gets a running block number ``g`` (not reset by
 a sync). Its spectrum goes to store slot ``g mod 4``, and its weights go to
 bank ``(g + 1) mod 2``, while it reads bank ``g mod 2``. Weights from block
 ``k`` are so applied to block ``k + 3`` of the same packet.
+
+The packet's configuration (``train_log2``, ``mu_shift``, ``main_delay``,
+``n0``) is taken from the core's copy of the ring registers when its sync
+sample is written, and is kept for the last four packets. Every block takes
+its packet's configuration when it starts, into block slot ``g mod 4``, and
+every unit (slicer, estimator, weight calculator and the tracking-latency
+monitor) reads the block's own slot. A block's units read its slot at most
+869 unfrozen cycles after its start, before block ``g + 4`` can start (at
+least 1,024 unfrozen cycles later), and a packet's blocks all start before
+three newer syncs have arrived. Every block, blocks of an earlier packet
+still in the pipeline included, therefore finishes with its own packet's
+settings for all input that the interface allows (samples at most one a
+cycle, the ready window).
 
 Input buffer
 ============
@@ -189,8 +194,11 @@ A block may start in an unfrozen cycle when all of these hold:
 2. at least 256 unfrozen cycles have passed since the previous block start,
 3. the count since the previous start is not 607, 608 or 609.
 
-The third condition keeps a weight read of the new block off the word that
-the previous block writes in that cycle (`Weight banks`_). The block's
+A sample presented at the pins in cycle ``a`` is in the buffer from cycle
+``a + 2``, so a block whose last sample is presented in cycle ``a`` can
+start in cycle ``a + 2``. The third condition keeps a weight read of the
+new block off the word that the previous block writes in that cycle
+(`Weight banks`_). The block's
 samples then leave the buffer one per unfrozen cycle, sample ``i`` entering
 the forward FFT 6 cycles after the start, so ``t0 = c0 + 6``. Blocks follow
 each other every 256 unfrozen cycles while the next one is waiting, which
@@ -444,10 +452,10 @@ after block ``k`` started, which is 160 cycles after block ``k`` writes the same
 position.
 
 Within a packet at line rate ``T1`` is at most 433 cycles. The interface
-requires every 192 consecutive samples of a packet to arrive within 600
-cycles, which keeps ``T1`` at 600 or less. If a block of a packet other
-than its block 0 nevertheless starts 607 or more unfrozen cycles after the
-previous block, the sticky status bit ``late_block`` is set. That block
+requires every sample of a packet to arrive within 600 cycles of the sample
+192 before it, which keeps ``T1`` at 600 or less. If a block of a packet
+other than its block 0 nevertheless starts 607 or more unfrozen cycles after
+the previous block, the sticky status bit ``late_block`` is set. That block
 is then weighted with the weights of the block before it, and its outputs
 differ from the model's.
 
@@ -516,10 +524,10 @@ ring node and the crossings are never frozen.
 
 The demodulator's ready must meet this window: in every 1,000 consecutive
 cycles ``soft_ready`` is high in at least 700, and no low run exceeds 200
-cycles. The pipeline needs 256 unfrozen cycles a block against 303
-available at 70%, and the buffer then holds at most about 390 of its 512
-samples. A pattern outside the window can overflow the buffer, which sets
-``overflow``.
+cycles. With samples at line rate the pipeline needs 256 unfrozen cycles a
+block against 303 available at 70%, and the buffer then holds at most about
+390 of its 512 samples. A pattern outside the window can overflow the
+buffer, which sets ``overflow``.
 
 Ring node and crossings
 =======================
@@ -538,7 +546,7 @@ and are bounded by a maximum delay of one ``clk`` period in the constraints.
 
 When no other request is pending, the ring side sends the configuration
 registers ``CTRL`` and ``N0`` in turn, so the core's copy follows the ring
-within 10 ring cycles. The copy has no reset of its own. After power-up
+within 13 ring cycles. The copy has no reset of its own. After power-up
 it is unknown until the first refresh, so the first packet must start at
 least 20 ring cycles after both resets have ended. Every
 handshake also refreshes the ring's copy of the core status (``overflow``,
@@ -561,23 +569,29 @@ Reset of one domain
    * - core reset alone
      - The pipeline, the input buffer's pointers, the packet state, the
        core status and monitors are cleared, and no packet is active. The
-       memories and the core's configuration copy keep their contents, so
-       a packet synced right after the reset runs with the ring's
-       settings. A ring request in flight is held and completed after the
+       memories and the core's configuration copy keep their contents. The
+       copy is not refreshed during the reset, so a ``CTRL`` or ``N0``
+       write made during the reset reaches it within 13 ring cycles after
+       the reset ends, and a sync before then takes the copy held before
+       the reset. A ring request in flight is held and completed after the
        reset. The ring keeps passing packets.
    * - ring reset alone
      - The ring registers return to their reset values, ``ring_out`` and
        ``ring_out_frame`` are 0, and incoming bytes are ignored. A request
        in flight to the core is abandoned and may or may not have been
-       performed. The core keeps running and picks up the reset values of
-       ``CTRL`` and ``N0`` at its next sync.
+       performed. The core keeps running, and the reset values of ``CTRL``
+       and ``N0`` apply from the first sync at least 13 ring cycles after
+       the ring reset ends.
 
 ``rst_n`` is sampled at the end of each cycle. If it is first high in cycle
 ``c``, the units leave reset at the end of cycle ``c + 2``, and a sample or
 ``soft_ready`` value presented in cycle ``c + 2`` is the first to be taken.
 ``ring_rst_n`` likewise: a ring byte presented in cycle ``c + 2`` of
 ``ring_clk`` is the first to be taken. No port accepts a transfer while the
-logic behind it is in reset, and ``soft_valid`` is 0 throughout a core reset.
+logic behind it is in reset. If ``rst_n`` is first low in cycle ``c``,
+values in flight can still appear on ``soft_valid`` in cycles ``c + 1`` and
+``c + 2``, and ``soft_valid`` is 0 from cycle ``c + 3`` until the units
+leave reset.
 
 Memories
 ========
@@ -942,13 +956,13 @@ Units
 
 Units pass streams of one value a cycle with ``valid`` and ``first`` (the
 block's position 0), and an 8-bit block tag that is meaningful with
-``first``: bit 7 the packet bit, bits 6 to 2 the packet block index ``k``
-(saturating at 31), bits 1 to 0 the running block number ``g mod 4``. Each
-unit has ``clk``, a synchronous active-high reset ``rst`` (``rst_core_s2``),
-``run`` and ``scan_en``, and clocks its frozen registers from its own clock
-gate wrapper (``fde_clock_gate``) enabled by ``run``. The two configuration
-sets are held in ``u_core_regs``, and a unit takes the set that the packet
-bit selects at a block's first value.
+``first``: bit 7 the low bit of the packet number, bits 6 to 2 the packet
+block index ``k`` (saturating at 31), bits 1 to 0 the running block number
+``g mod 4``. Each unit has ``clk``, a synchronous active-high reset ``rst``
+(``rst_core_s2``), ``run`` and ``scan_en``, and clocks its frozen registers
+from its own clock gate wrapper (``fde_clock_gate``) enabled by ``run``. The
+packet and block configurations are held in ``u_core_regs``, and a unit
+reads the block slot that tag bits 1 to 0 select at the block's first value.
 
 Floorplan
 =========
@@ -1024,26 +1038,28 @@ so that every copy of a macro meets the routing tracks alike. The sample
 pins lie on the north edge above the input buffer, the soft-value and ready
 pins on the south edge near the slicer at the east end, and clocks, resets,
 ring and scan on the west edge. Signals route on M2 to M7 (M1 holds the cell
-pins). The supply straps are on M8 (1.6 um at 5.4 um pitch) and M9 (3.2 um
-at 10 um pitch). Narrow M7 risers (0.544 um at 2.5 um pitch) take the M1 and
-M2 rails up to M8, since the rails and the M8 straps run the same way, and
-M7 straps of the same width reach the macros' M4 supply pins. The risers
-take M7 from the signals against the layer plan above. A grid on M8 and M9
-alone, with via stacks from 0.75 um M9 straps at 2.5 um down to the rails,
-routed clean but held the drop only to 5.7% to 7.1% from 40 um bumps (run
-record *Power grid on M8 and M9*), so the risers stay until the chip's bump
-plan allows that grid.
+pins). From release 1.4 the supply uses M8 and M9 alone: M9 straps 0.75 um
+wide run the height of the block, VDD and VSS in turn, 2.5 um apart for
+each net, M8 straps 0.13 um wide lie between the rails and continue across
+the memories, and via stacks join the M9 straps to the M1 and M2 rails and
+to the memories' M4 supply pins, leaving only their landing pads on M3 to
+M7 (*Supply grid on M8, M9*). Releases 1.0 to 1.3.1 have M8 straps of
+1.6 um at a 5.4 um pitch, M9 straps of 3.2 um at a 10 um pitch, and M7
+risers of 0.544 um at a 2.5 um pitch that take the rails up to M8, against
+the layer plan above.
 
-Where an M7 strap crosses a macro's M4 supply pin, the via stack leaves an
-M5 patch as long as its V4 cut row. The kit's deck forbids M5 edges of an
-even multiple of 24 nm up to 480 nm, which a row of five cuts at 78 nm
-(336 nm) gives, so from release 1.3 the grid stage grows such patches by
-12 nm at each end (231 of them).
+Where an M7 strap of releases 1.0 to 1.3.1 crosses a macro's M4 supply
+pin, the via stack leaves an M5 patch as long as its V4 cut row. The kit's
+deck forbids M5 edges of an even multiple of 24 nm up to 480 nm, which a
+row of five cuts at 78 nm (336 nm) gives, so from release 1.3 the grid
+stage grows such patches by 12 nm at each end (231 of them).
 
 The static drop is held to 3% per rail with 2 mW counted for each macro.
 The chip feeds the block through its M9 straps from an area array of power
-bumps, each supply at a 40 um pitch and the two supplies offset by half a
-pitch, each bump landing on the nearest M9 strap of its net.
+bumps, each supply at a 40 um pitch, the VSS array 25 um east of and 20 um
+above the VDD array (VDD at x = 9.16 + 40k um, y = 10 and 50 um, VSS at
+x = 34.16 + 40k um, y = 30 and 70 um, k = 0 to 7), each bump landing on the
+nearest M9 strap of its net.
 
 Clocking
 ========

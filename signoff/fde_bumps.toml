@@ -1,6 +1,7 @@
 # the chip's power bumps, as releases 1.0 to 1.3.1 feed their grid: an
-# area array with each supply at a 40 um pitch, the two supplies offset by
-# half a pitch, each landing on the nearest M9 strap of its net
+# area array with each supply at a 40 um pitch, the VSS array 25 um east of
+# and 20 um above the VDD array, each landing on the nearest M9 strap of
+# its net
 [power]
 mode = "func"
 sources.VDD = [["M9", 9.16, 10.0], ["M9", 9.16, 50.0], ["M9", 49.16, 10.0], ["M9", 49.16, 50.0], ["M9", 89.16, 10.0], ["M9", 89.16, 50.0], ["M9", 129.16, 10.0], ["M9", 129.16, 50.0], ["M9", 169.16, 10.0], ["M9", 169.16, 50.0], ["M9", 209.16, 10.0], ["M9", 209.16, 50.0], ["M9", 249.16, 10.0], ["M9", 249.16, 50.0], ["M9", 289.16, 10.0], ["M9", 289.16, 50.0]]
