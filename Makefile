@@ -1055,7 +1055,7 @@ $(MENDS_RTL_DIR)/files.txt: $(RELEASE_RTL) $(GATED_PATCH) $(WORDS_PATCH) $(MENDS
 	done
 	echo $(MENDS_RTL_DIR)/*.sv > $@
 
-.PHONY: mends-rtl mends-layout mends-eco-layout mends-checks mends-handoff mends-timing mends-reset-sim mends-bench lockstep-mends \
+.PHONY: mends-rtl mends-layout mends-eco-layout mends-checks mends-handoff mends-picture mends-timing mends-reset-sim mends-bench lockstep-mends \
   mends-ci-flow mends-scan-sim mends-early mends-power-window mends-bench-1.4 mends-drc-draws signoff-1.5
 mends-rtl: $(MENDS_RTL_DIR)/files.txt
 
@@ -1068,6 +1068,12 @@ mends-eco-layout: mends-layout
 # release 1.5's views by mode and corner under build/fde_mends_views/handoff
 mends-handoff: mends-eco-layout
 	$(MAKE) grid-handoff $(MENDS_VARS)
+
+# release 1.5's routed layout as the README shows it; -o keeps make from
+# building the base flow in the recovery's folder, whose final DEF comes
+# from the recovery
+mends-picture: mends-eco-layout
+	$(MAKE) picture-routed BUILD_DIR=$(MENDS_ECO) RVT_LIBS=1 -o $(MENDS_ECO)/final/fde.def
 
 mends-timing: mends-eco-layout
 	$(MAKE) grid-timing $(MENDS_VARS)
