@@ -74,6 +74,21 @@ fde_grid,setup_slack_ns,0.010596
 fde_grid,synth_cells,60575
 fde_grid,timed_endpoints,89106
 fde_grid,wire_length_um,335518
+fde_mends,bench_block_cycles,256
+fde_mends,bench_track_latency_cycles,1142
+fde_mends,cell_area_um2,12008.9
+fde_mends,core_area_um2,24863
+fde_mends,die_area_um2,25548.8
+fde_mends,excepted_endpoints,356
+fde_mends,exceptions,8
+fde_mends,hold_slack_ns,0.00689
+fde_mends,max_delays_ns,0.888
+fde_mends,period_ns,0.888
+fde_mends,power_mw,56.1518
+fde_mends,setup_slack_ns,0.014068
+fde_mends,synth_cells,60872
+fde_mends,timed_endpoints,90017
+fde_mends,wire_length_um,341384
 fde_words,bench_block_cycles,256
 fde_words,bench_track_latency_cycles,1142
 fde_words,cell_area_um2,11771.9
