@@ -1151,8 +1151,11 @@ mends-checks: mends-eco-layout
 	$(MAKE) grid-checks $(MENDS_VARS)
 	$(MAKE) mends-bench mends-bench-1.4 lockstep-mends mends-power-window
 
-# release 1.5's final GDS through the DRC deck on the draws of release 1.4
-MENDS_DRC_DRAW_SEEDS = $(GRID_DRC_DRAW_SEEDS)
+# release 1.5's final GDS through the DRC deck: release 1.4's seeds drew
+# 249 of its 256 windows, the seven left lying in or beside memories, so
+# 134 more seeds were screened on it (scripts/drc_seed_screen.py, 5000 to
+# 5138 in part), and these five are the fewest that draw the seven
+MENDS_DRC_DRAW_SEEDS = $(GRID_DRC_DRAW_SEEDS) 5016 5030 5034 5063 5085
 
 mends-drc-draws:
 	$(MAKE) words-drc-draws DRC_CONFIG=signoff/fde_mends.toml DRC_GDS=$(MENDS_ECO)/final/fde.gds \

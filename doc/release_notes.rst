@@ -20,6 +20,13 @@ gives its ports and registers.
      - Sign-off configuration
      - Sign-off command
      - Specification
+   * - 1.5
+     - ``d548cad``
+     - run 12, release 1.4's RTL with the two mends laid out afresh as
+       release 1.4, with the leakage recovery
+     - ``signoff/fde_mends.toml``
+     - SIGNOFF PASS, 31 passed
+     - layer plan met (own check)
    * - 1.4
      - ``4d08274``
      - run 11, release 1.3's RTL laid out afresh on a supply grid of M8
@@ -74,6 +81,159 @@ grid reaches the rails through M7 risers that take 10,136 um2 of M7
 dropped 7.07% (VDD) and 5.80% (VSS) at sign-off against the 3% limit (run
 record *Power grid on M8 and M9*). Release 1.4 meets the layer plan. The
 sign-off command does not judge it, so the project's own check stands in.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with two mends of its RTL, laid out afresh as
+release 1.4 was: in its floorplan, with its macros, pins and clock
+structure, on its grid of M8 and M9 alone, with the memories timed by
+corner at every stage, the scan chains, spares, the flow's ECO round and
+the leakage recovery. The mends are two patches applied after release
+1.3's to their own copy of the RTL (run record *Monitor clears and block
+settings (release 1.5)*):
+
+- ``eco/monitor_clears.patch``: a write to ``MON_BLOCK`` or ``MON_TRACK``
+  clears that register alone. The ring node sends a clear bit for each
+  monitor in the status clear, and the core gives each monitor its own
+  clear.
+- ``eco/block_settings.patch``: every block keeps its own packet's
+  settings for all input that the interface allows. The core keeps the
+  settings of the last four packets by a packet number, and copies the
+  block's packet's settings into one of four block slots (``g mod 4``) at
+  each block start. The slicer, estimator, weight calculator and tracking
+  monitor read the block's slot (specification, Packets and blocks).
+
+The changes at the ports are these two behaviours alone: against release
+1.1's RTL with the same two patches, the lockstep bench finds no mismatch
+in its 8 scenarios, while against release 1.1 itself the scenarios
+``status`` and ``mix`` read a monitor that release 1.1 had cleared with
+the other.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.4
+     - Release 1.5
+     - Run
+   * - each monitor cleared alone; every block with its own packet's
+       settings
+     - the interface's registers; specification, Packets and blocks
+     - fails the mends' bench (3 of 3 runs)
+     - passes the mends' bench (3 of 3 runs)
+     - ``make mends-bench mends-bench-1.4``, sign-off bench
+   * - supply on M3 to M7 beyond landing pads
+     - none
+     - none
+     - none
+     - ``make layer-plan``
+   * - static drop VDD / VSS, line rate
+     - at most 3%
+     - 2.03% / 2.28%
+     - 2.05% / 2.29%
+     - sign-off
+   * - setup, ``func``, SS / TT / FF
+     - no violation
+     - +10.6 / +254.1 / +350.3 ps
+     - +14.1 / +256.7 / +337.8 ps
+     - sign-off
+   * - setup, ``shift``, SS / TT / FF
+     - no violation
+     - +5,015.0 / +5,333.5 / +5,485.0 ps
+     - +5,079.7 / +5,384.2 / +5,527.9 ps
+     - sign-off
+   * - hold, both modes, SS / TT / FF
+     - no violation
+     - +29.4 / +17.8 / +9.5 ps
+     - +26.5 / +15.7 / +6.9 ps
+     - sign-off
+   * - memory inputs, setup SS / hold FF
+     - no violation
+     - +10.2 / +62.9 ps
+     - +11.1 / +66.6 ps
+     - ``make mends-timing``
+   * - power at TT, line rate
+     - at most 62 mW
+     - 56.05 mW
+     - 56.15 mW
+     - sign-off goal
+   * - leakage (``leakage_power_mw``)
+     - at most 1.2315 mW
+     - 1.2169 mW
+     - 1.2155 mW
+     - sign-off goal
+   * - placed cells
+     - about 52,000
+     - 69,942
+     - 70,051
+     - flow
+
+Hand-off checks
+---------------
+
+- The hand-off views for each mode and corner (``make mends-handoff``),
+  read back with no findings. The LEF's supply pins are ``VDD`` and
+  ``VSS`` on 126 M9 straps of 0.75 um each. The integration notes give
+  the insertion delays, chains and port timing of these views.
+- The proof of the final netlist with the libraries of all three
+  flavours: equivalent, 2,635 of 2,635 compare points, 29 s at 4
+  threads; a copy with the inverter ahead of ``u_hold.soft_data[0]`` made
+  a buffer fails it.
+- The feed points of release 1.4 (``signoff/fde_grid_bumps.toml``) are
+  those of release 1.5's final DEF (``make grid-bumps-check`` with release
+  1.5's folders).
+- The DRC deck on every window of the new GDS. Release 1.4's 21 seeds
+  drew 249 of its 256 windows; the seven left lie in or beside memories.
+  134 seeds were screened on it (5000 to 5138, in part), and the five
+  fewest that draw the seven (5016, 5030, 5034, 5063, 5085) joined
+  ``MENDS_DRC_DRAW_SEEDS``. With the default draw, the 27 draws each
+  passed with no marker, together over all 256 windows (``make
+  mends-drc-draws``).
+
+Release sign-off
+----------------
+
+Release 1.5's first whole sign-off (``--record -j 4``) wrote the record
+but is not counted, since its layout folder was overwritten while it ran
+(run record). The second, on the rebuilt folder (``signoff run
+signoff/fde_mends.toml -j 6``, 31 minutes), gave ``SIGNOFF PASS
+fde_mends: 31 passed``, with antenna, rebuilt and levels not applicable,
+the record 17 of 17 and the frozen check's ports, pins, pin order and
+outline unchanged from release 1.4's final DEF. ``signoff run
+signoff/fde_mends.toml --release -j 6`` with its own ``--out`` gave
+``SIGNOFF PASS fde_mends: 31 passed``, the record 17 of 17, in 28
+minutes (excerpt ``runs/release_run_1.5.txt``).
+
+A clean clone of commit ``eab407c`` with an empty build folder ran ``make
+signoff`` at 8 threads for 67 minutes: every release's final DEF equal to
+its released hash, including release 1.5's ``3338e96c...`` and
+``9b3bb0ad...``, release 1.3 failing the layer plan as it must, release
+1.5's own checks, and its whole sign-off, which failed only the record
+check because the rows were not yet committed. With the rows pulled
+(``1d03532``), the clone's ``signoff run signoff/fde_mends.toml -j 4``
+gave ``SIGNOFF PASS fde_mends: 30 passed`` (the lock not applicable in a
+clone), in 39 minutes. Its memory timing excerpt equals the committed
+one. The DRC draws were not run in the clone. The verdict of release 1.5
+is SIGNOFF PASS, with the layer plan met by the project's own check.
+
+Open items of release 1.5
+-------------------------
+
+- The mends' bench meets the settings defect at line rate only on about
+  a fifth of the ready window's phases against these packets, and plays
+  four phases. It judges soft values within 4 of their chips on an
+  identity channel, and bounds ``MON_BLOCK`` under stalls to 0 or 256
+  rather than predicting it. Its short-packet case needs the buffer not
+  to overflow with a packet at one sample a cycle, which holds for its
+  packets but which the interface promises only at line rate.
+- Hold at FF is +6.9 ps, against +9.5 ps in release 1.4; a chip that
+  times the block flat should expect a few ps less.
+- The open items of release 1.4 stand.
 
 Release 1.4
 ===========

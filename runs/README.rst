@@ -175,11 +175,26 @@ something.
        GDS)
      - 11,947 placed
      - *Power grid on M8 and M9, fourth attempt*
+   * - 12, release 1.5
+     - ``05598eb``
+     - release 1.4's RTL with the two mends, laid out afresh as release
+       1.4 (same floorplan, grid and flow), then the leakage recovery, GDS
+       and whole sign-off passed (31 passed)
+     - +14.1
+     - 0
+     - +6.9 (FF)
+     - 11 edges at global route, none after
+     - 0
+     - 27 draws passed, all 256 windows run (five seeds screened on its
+       GDS)
+     - 12,009 placed
+     - *Monitor clears and block settings (release 1.5)*
 
 Other records: *Power grid on M8 and M9* (grid attempts on M8 and M9
 alone), *Size by unit and transform length*, *Worst paths of the routed
 layout* (paths of run 4), *Own checks on planted faults*, *Hand-off
 read-back on a bad input*, *Hand-off checks of release 1.3* (the DRC
 deck on further draws of run 9's windows, and the proof of its final
-netlist), *Memory timing by corner* (release 1.3.1) and *Power grid on
-M8 and M9, fourth attempt* (release 1.4).
+netlist), *Memory timing by corner* (release 1.3.1), *Power grid on M8
+and M9, fourth attempt* (release 1.4) and *Monitor clears and block
+settings (release 1.5)*.
