@@ -21,7 +21,7 @@ gives its ports and registers.
      - Sign-off command
      - Specification
    * - 1.5
-     - ``d548cad``
+     - ``02d0c30``
      - run 12, release 1.4's RTL with the two mends laid out afresh as
        release 1.4, with the leakage recovery
      - ``signoff/fde_mends.toml``
