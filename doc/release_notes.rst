@@ -218,7 +218,9 @@ check because the rows were not yet committed. With the rows pulled
 (``1d03532``), the clone's ``signoff run signoff/fde_mends.toml -j 4``
 gave ``SIGNOFF PASS fde_mends: 30 passed`` (the lock not applicable in a
 clone), in 39 minutes. Its memory timing excerpt equals the committed
-one. The DRC draws were not run in the clone. The verdict of release 1.5
+one. Pulled to ``f84e2ca``, the same clone ran ``make mends-drc-draws``
+in 81 minutes: the 27 draws each passed, together over all 256 windows.
+The verdict of release 1.5
 is SIGNOFF PASS, with the layer plan met by the project's own check.
 
 Open items of release 1.5

@@ -194,7 +194,8 @@ the power window to these, passed whole in a clean clone of ``eab407c``
 within ``make signoff``, whose whole sign-off there failed only the
 record check, as the rows were not yet committed; with them (``1d03532``)
 the clone's sign-off gave ``SIGNOFF PASS fde_mends: 30 passed`` (the lock
-not applicable in a clone).
+not applicable in a clone), and pulled to ``f84e2ca`` its 27 DRC draws
+each passed, together over all 256 windows.
 
 The sign-off's DRC deck ran on every window of the die: release 1.4's 21
 seeds and the default draw passed on the new GDS but drew only 249 of
